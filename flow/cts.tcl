@@ -110,6 +110,10 @@ estimate_parasitics -placement
 report_clock_skew
 report_clock_latency -include_internal_latency > $build_dir/reports/4_cts.latency.txt
 
+# Repair slew and capacitance with margin, since the first routed pass left
+# 1,172 pins over the slew limit at SS on extracted parasitics
+repair_design -slew_margin 20 -cap_margin 20
+
 # Repair setup, then hold with the delay cells, in both modes
 repair_timing -setup -max_passes 200
 unset_dont_use $hold_cells

@@ -18,13 +18,16 @@ set_global_routing_layer_adjustment M4-$max_route_layer 0.2
 global_route -congestion_report_file $build_dir/reports/5_congestion.rpt -verbose
 
 # Repair on global-route parasitics, setup first, then hold in both modes
+# The first routed pass read setup 60 ps and hold 11 ps worse on extracted
+# parasitics than on the global route, so repair with margins
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_timing -setup -max_passes 100
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin 20 -max_passes 100
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin 5 -max_buffer_percent 10
+repair_timing -hold -hold_margin 15 -max_buffer_percent 10
 read_sdc constraints/shift.sdc
-repair_timing -hold -hold_margin 5 -max_buffer_percent 10
+repair_timing -hold -hold_margin 15 -max_buffer_percent 10
 read_sdc constraints/func.sdc
 detailed_placement
 global_route -end_incremental
