@@ -62,12 +62,14 @@ set stack_bottom [expr {$core_top - $stack_height}]
 put_pair [lindex $stacks 0] [lindex $stacks 1] $stack_left $stack_bottom floor
 put_pair [lindex $stacks 2] [lindex $stacks 3] [expr {$stack_left + $pair_width + $tiler_channel}] $stack_bottom floor
 
-# Tracker macros in the north-west corner, pins east
+# Tracker macros in the north-west corner, pins east, one halo apart.
+# Abutted, the upper macro's lowest pin stood 48 nm above the lower macro's
+# edge on M4, under the layer's spacing, in both routed passes.
 set tracker_row $core_top
 foreach inst [macros_of fakeram7_64x28] {
     lassign [macro_size $inst] width height
     put_macro $inst $core_left [expr {$tracker_row - $height}] MY floor
-    set tracker_row [ord::dbu_to_microns [[$inst getBBox] yMin]]
+    set tracker_row [expr {[ord::dbu_to_microns [[$inst getBBox] yMin]] - $macro_halo}]
 }
 
 # Dispatch queues flush with the south edge, each under its core's pins
