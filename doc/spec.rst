@@ -269,7 +269,7 @@ inputs get their 50 ps of hold from delay cells (``HB3xp67``, ``HB4xp67``)
 instead. Clock trunks take a non-default rule of double spacing.
 
 The tree is built from SLVT buffers (``BUFx16f`` at the root down to
-``BUFx4``) over clusters of up to 30 flops within 35 um, and its root
+``BUFx4``) over clusters of up to 30 flops within 20 um, and its root
 buffers stand beside the ``clk`` pin, so the port's driver sees a short wire
 and the root buffer drives the trunk to the core's centre. An LVT tree with
 the tool's own clusters had nine stages and 435 ps of insertion at SS.

@@ -45,8 +45,10 @@ set hold_cells {HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set clock_buffers {BUFx16f_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL}
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set clock_cluster_size 30
-# A leaf of 30 flops spread over 57 um gave 113 ps of clock-pin slew at TT in the first routed pass
-set clock_cluster_diameter 35
+# A leaf of 30 flops spread over 57 um gave 113 ps of clock-pin slew at TT in the first routed pass;
+# within 35 um, 62 of 540 leaves still held two groups up to 48 um apart (half-perimeter), and
+# the slowest of them arrived 45 ps after the flops' mean at SS in the second routed pass
+set clock_cluster_diameter 20
 set clock_wire_layer M5
 set insertion_target_ps 300
 
