@@ -80,5 +80,13 @@ clock tree the clocks are ideal, so hold figures there are not final.
      - 0
      - not routed
      - 30,871
+   * - `Second routed pass, first whole sign-off run <route-second.rst>`_
+     - GDS and a whole sign-off run of both modes
+     - -12.5 at sign-off (+19.7 on global route after repair, margin 20)
+     - -78.8 at sign-off
+     - -0.9 at FF at sign-off
+     - 0
+     - 1 router marker; DRC passes
+     - 31,295
 
 Cell area includes the 12,229 um2 of macros.

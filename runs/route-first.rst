@@ -112,6 +112,11 @@ them on the nearest leaf of any tree:
         fail macros: 3 of 2078 macro inputs differ from the synthesised netlist:
         g_bank[2].bank.u_sram.ram/clk, g_bank[1].bank.u_sram.ram/clk, g_bank[0].bank.u_sram.ram/clk
 
+The ``logic`` group run also failed the ``rtl`` check (final netlist
+against the RTL: 4 of 481 outputs, 2,279 of 15,276 registers' next states
+and 159 of 2,078 macro inputs differ), which this record first left out;
+it is taken up in `route-second.rst <route-second.rst>`_.
+
 That breaks the final netlist's function, so gate simulation of the final
 netlist fails eleven of twelve runs from every start, and power and IR drop
 cannot run, since their workload fails on the final netlist. The hook-up
@@ -134,7 +139,7 @@ The project's own checks on the final database and netlist of this pass:
     pass  reset simulation of build/pmm/6_final.v (63 s)
     pass  scan flush of build/pmm/6_final.v: 16 chains, 16024 registers, 1368 cycles, 312 s
 
-The clock report in full is in `clock-report.txt <clock-report.txt>`_. The
+The clock report in full is in `clock-report-first.txt <clock-report-first.txt>`_. The
 300 ps insertion and 60 ps skew design targets are missed at SS (307.7 ps
 and 73.4 ps), inside the 350 ps and 80 ps limits. The hand-off views were
 not built from this pass.

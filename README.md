@@ -10,27 +10,29 @@ macros.
 
 ![Routed layout](runs/images/routed.png)
 
-The picture shows the routed block of the first pass recorded in
-`runs/route-first.rst`: the free-stack macros at the north edge, the record
+The picture shows the routed block of the second pass recorded in
+`runs/route-second.rst`: the free-stack macros at the north edge, the record
 banks across the middle, the register files along the south edge and the
 signal wires over them (M5 and M6 in blue and pink).
 
-The design is **not signed off**. The first pass from a clean build folder
-reached the GDS with the flow of commit f21d8f4 and the RTL of commit
-f600b4a, and every group of sign-off checks ran on it (`runs/route-first.rst`).
-That layout has three SRAM clock pins on the wrong clock tree, which fails
-equivalence, gate simulation, power and IR drop; the clock stage is fixed
-in commit 0609a0d, and the block has not been rebuilt since. Commit d623895
-changes the tracker's update gating after RTL freeze, for the setup miss
-below; it has been taken through global routing only
-(`runs/grt-tracker-gate.rst`).
+The design is **not signed off**. `make signoff` from a clean checkout of
+commit 3fc9497 (RTL of commit d623895) reached the GDS and ran the first
+whole `signoff run` of both modes, with the project's own checks and the
+hand-off views beside it. Its verdict was SIGNOFF FAIL: 19 checks passed;
+four (equiv, gatesim, power, record) failed only on pending rows under
+which nothing failed any more, and those rows are removed; `rtl` failed;
+slack, electrical, clocks, ir and routing stayed open on their pending rows
+(`runs/route-second.rst`). Commits after 3fc9497 (the macro gap and the
+20 um clock leaves) have not been routed.
 
 ## Targets and results
 
-Testbench figures are from commit 83ef62e (Verilator, twelve runs). Flow
-and sign-off figures are from the first routed pass unless the table says
-otherwise, at SS with the locked uncertainties and 5% derates. Figures from
-the fakeram views, which are typical only, are estimates.
+Testbench figures are from commit 83ef62e (Verilator, twelve runs); the
+whole sign-off run repeated them on commit 3fc9497. Flow and sign-off
+figures are from the second routed pass (commit 3fc9497,
+`runs/route-second.rst`), at SS with the locked uncertainties and 5%
+derates. Figures from the fakeram views, which are typical only, are
+estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -40,17 +42,24 @@ the fakeram views, which are typical only, are estimates.
 | Retire to free-list push | at most 7 cycles | 6 | testbench `test=workload` |
 | Coverage | 90% of lines and branches | 99.4% of lines, 98.8% of branches | `signoff --only coverage` |
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | `signoff --only mutants` |
-| Cells | about 50,000 (estimate) | 118,505 logic cells at `MACROTILES` 32 | `runs/route-first.rst` |
-| Setup | 0 | -98.5 ps at SS in `func`, 892 endpoints, 31.1 ns in all (the tracker's `saving` register into the per-entry update registers); +0.3 ps on global route with commit d623895 | `runs/route-first.rst`, `runs/grt-tracker-gate.rst` |
-| Hold, 8 ps uncertainty | 0 | -5.8 ps at FF (`scan_in[13]` into a shift input), -0.6 ps on one chain hop | `runs/route-first.rst` |
-| Clock insertion delay | at most 350 ps to every sink | 307.7 ps at SS and 227.4 ps at FF, flops; macros at most 289.4 ps at SS | `runs/clock-report.txt` |
-| Clock skew | at most 80 ps | 73.4 ps at SS, 63.9 ps at FF over every `clk` sink | `runs/clock-report.txt` |
-| Hold buffers | under 10% of cell area | 1,944 cells, 1.08% | `make check-cells` |
-| SLVT cells | at most 32% | 1.27% | `make check-cells` |
-| Outline and utilization | 1.4:1 at 52% | 293.3 x 209.5 um core (1.400:1), 50.3% | `make check-outline` |
-| Global-route overflow | 0 | 0 (25.3% of the M2 to M7 tracks) | `runs/route-first.rst` |
-| DRC and LVS | no error beyond a stock block's | both pass | `signoff --only decks` |
-| Static IR drop | at most 3% per rail | not measured: the workload fails on the final netlist | `runs/route-first.rst` |
+| Cells | about 50,000 (estimate) | 117,959 logic cells at `MACROTILES` 32 | `runs/route-second.rst` |
+| Final netlist against RTL | match | **miss**: 2,358 of 15,125 registers, 4 outputs and 151 macro inputs differ (`rtl`); final netlist equals the synthesized one (`equiv`) | `runs/route-second.rst` |
+| Gate simulation | every run | 24 of 24 (synthesized and final netlists) | whole sign-off run |
+| Setup | 0 | **miss**: -12.5 ps at SS in `func`, 11 endpoints, 78.8 ps in all (`init_done` into the tracker's per-entry update registers) | `runs/route-second.rst` |
+| Hold, 8 ps uncertainty | 0 | **miss**: -0.9 ps at FF on one 64x28 macro write enable | `runs/route-second.rst` |
+| Slew and capacitance | 0.32 ns, Liberty capacitance | **miss**: 14 pins over 0.32 ns at SS (worst 0.345 ns); capacitance passes | `runs/route-second.rst` |
+| Clock-pin slew | 60 ps at TT | **miss**: 128.5 ps on 17 of 16,032 register clock pins | `runs/route-second.rst` |
+| Clock insertion delay | at most 350 ps to every sink | 313.0 ps at SS and 235.5 ps at FF, flops; macros at most 284.9 ps at SS | `runs/clock-report.txt` |
+| Clock skew | at most 80 ps | **miss**: 89.2 ps at SS, 80.8 ps at FF over every `clk` sink | `runs/clock-report.txt` |
+| Hold buffers | under 10% of cell area | 4,125 cells, 2.24% | `make check-cells` |
+| SLVT cells | at most 32% | 0.61% | `make check-cells` |
+| Outline and utilization | 1.4:1 at 52% | 292.6 x 209.0 um core (1.400:1), 51.2% | `make check-outline` |
+| Global-route overflow | 0 | 0 (26.2% of the M2 to M7 tracks) | `runs/route-second.rst` |
+| Routing | no marker | **miss**: one M4 spacing marker between the abutted 64x28 macros | `runs/route-second.rst` |
+| DRC and LVS | no error beyond a stock block's | both pass | whole sign-off run |
+| Antennas | no violation | not applicable: the kit's LEFs carry no antenna rules, so the flow runs no antenna repair and sign-off's antenna check has nothing to judge | whole sign-off run |
+| Power | measured on the workload | 121.3 mW at TT | whole sign-off run |
+| Static IR drop | at most 3% per rail | **miss**: 7.96% on VDD, 9.48% on VSS | `runs/route-second.rst` |
 | Scan chains | 16 | 16, with 1,064 or 1,065 `clk` registers on chains 0 to 14 and 62 `cfg_clk` registers on chain 15 | `make check-cells`, `make scan-flush` |
 | Four-state reset | no unknown control output after reset | none on the synthesized and final netlists | `make reset-sim`, `make reset-sim-final` |
 
@@ -59,35 +68,36 @@ the fakeram views, which are typical only, are estimates.
 Closed: the specification (`doc/`), the reference model and both Murphi
 models, the RTL of every unit at full size, the testbench (twelve runs, all
 passing, with coverage and mutants over their bars), constraints for both
-modes, the flow to the GDS, and the project's
-own checks (scan flush, four-state reset simulation, outline and
+modes, the flow to the GDS, one `make signoff` from a clean checkout
+through a whole sign-off run with `--record` (`runs/signoff.csv`), and the
+project's own checks (scan flush, four-state reset simulation, outline and
 utilization, clock report per sink class, hold-buffer and SLVT shares, scan
 chains), each seen to fail on its bad input from `tests/cases/` (`make
-checks-bad` runs them all; so far they were run on the placed and
-clock-tree databases of commit 7cccbe6, not on a routed one).
+checks-bad`, last run on the routed database of the second pass). The hand-off views (`make views`) were built from the routed
+database of the second pass.
 
 The RTL is frozen at commit f600b4a. A later RTL change gives its reason
 (a report, a review finding or a failing test) in its commit message; commit
 d623895 is the first.
 
-Open, each with its row in `signoff/pending`:
+Open (each sign-off miss has its row in `signoff/pending`):
 
-- Rebuild from the clock tree with the fixed macro clock hook-up, and from
-  synthesis with commit d623895, then detailed routing, the ECO
-  (`make ECO=1`, written but not yet run), and one whole `signoff run`
-  with `--record`, which also writes `runs/signoff.csv`.
-- The hand-off views (`make views`) have been built only from a placed
-  database, not from a routed one.
-- Setup: the tracker's per-entry update registers still hang on the
-  `saving`, `init_done` and slot-start registers through table-wide
-  fan-out, which extracted parasitics read 60 ps worse than global route.
-- Clock-pin slew at TT up to 113 ps against 60 ps on 31 register clock
-  pins.
-- Slew over 0.32 ns on 1,156 pins at SS (worst 0.66 ns) and capacitance
-  over on 16 outputs, hold on two scan paths, and one metal-spacing marker
-  that detailed routing left beside a register file.
-- Detailed routing needs about 46 GB at this size, so the build machine
-  needs 48 GB of memory and some swap, and two hours on 10 threads.
+- `rtl`: the final netlist does not match the RTL by the check's proof and
+  random runs, while it is proved equal to the synthesized netlist and
+  passes gate simulation; the cause is not found. This also failed in the
+  first pass.
+- IR drop of 8 to 9.5% against 3%: the M8 and M9 mesh is too resistive for
+  one feed point per bump at a 50 um pitch.
+- Setup (-12.5 ps) from `init_done` into the tracker's per-entry update
+  registers, hold (-0.9 ps) into a 64x28 macro, and 14 slew pins; the ECO
+  stage (`make ECO=1`) is written but has not run.
+- Clock-pin slew at TT on leaves that hold two groups of flops, and clock
+  skew of 89.2 ps in the project's report; commit 6a0f9ef clusters leaves
+  within 20 um, taken through global route only.
+- One M4 spacing marker between the abutted 64x28 macros; commit 9871445
+  leaves a halo between them, not yet routed.
+- Detailed routing needs about 48 GB at this size, so the build machine
+  needs 48 GB of memory and some swap, and 1.5 hours on 10 threads.
 - The cell count is 2.4 times the estimate of 50,000 at the smallest
   `MACROTILES` that the requirements allow. The locked `cells` figure is
   twice the estimate, so the size check passes the count, and
@@ -105,7 +115,7 @@ which is the project's sign-off and must be on the `PATH`.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | The test command: specification, design, testbench, coverage and mutant checks by `signoff`, the flow through placement, the early sign-off of the placed database, the floorplan check on the placed database and on bad inputs, and the reference model's tests (about 45 minutes, mostly synthesis and placement) |
+| `bash .ci/run` | The test command: specification, design, testbench, coverage and mutant checks by `signoff`, the flow through placement, the early sign-off of the placed database, the floorplan check on the placed database and on bad inputs, and the reference model's tests (about 25 minutes, mostly synthesis and placement) |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final`, `gds` | Flow stages into `build/pmm/`, each redone when its inputs' content changes |
 | `make ECO=1 gds` | The same with the post-route repair on extracted parasitics before fill |
 | `make signoff` | Every stage to the GDS, then `signoff run signoff/pmm.toml` beside the project's own checks and the hand-off views; exits non-zero if any of them fails |
