@@ -175,7 +175,18 @@ between the RTL and synthesis, or in how the check pairs registers: it left
 them 480 of the ranking network's ``r1`` registers and 304 of the merge
 accumulators, and its differing points are spread over the tracker, the
 free stacks, the record banks and the dispatcher. The cause has not been
-found.
+found in full. One part is read from the check's list of points
+(``rtl/points.txt``): the RTL registers that it finds only in the RTL
+include, in the ranking network's first register stage of group 0, bits 3
+to 5 of entries 0 to 3 and bits 2 to 5 of entries 4 to 7. Those are index
+bits of the sort keys that are equal for every key that can reach the
+entry, so their next state is constant; the registers have no reset, and
+synthesis replaced them by the constant. The check then takes them as free
+state, which would let a pick's bit 5 differ, as in the four
+``fe_partial_macrotiles`` outputs. The other unpaired registers (among
+them 496 bits of ``tracker.table_sub``, 390 of ``tracker.pending``, 390 of
+``tracker.live`` and 528 of the record banks' ``effect_entry``) have not
+been traced.
 
 Timing (slack, electrical, clocks): setup misses by 12.5 ps on 11
 endpoints, all from ``init_done`` into the tracker's per-entry update

@@ -84,8 +84,10 @@ Open (each sign-off miss has its row in `signoff/pending`):
 
 - `rtl`: the final netlist does not match the RTL by the check's proof and
   random runs, while it is proved equal to the synthesized netlist and
-  passes gate simulation; the cause is not found. This also failed in the
-  first pass.
+  passes gate simulation. Part of it is traced to reset-free registers of
+  the ranking network whose next state is constant, which synthesis
+  removes and the check then takes as free state; the rest is not traced.
+  This also failed in the first pass.
 - IR drop of 8 to 9.5% against 3%: the M8 and M9 mesh is too resistive for
   one feed point per bump at a 50 um pitch.
 - Setup (-12.5 ps) from `init_done` into the tracker's per-entry update
