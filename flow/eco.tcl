@@ -19,9 +19,11 @@ foreach inst [$block getInsts] {
     set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# Repair setup, then hold in both modes, with the unchanged cells held in place
+# Repair slew, setup, then hold in both modes, with the unchanged cells held in place
 global_route -start_incremental
-repair_timing -setup -max_passes 50
+# The second routed pass left 14 pins over the slew limit at SS on extracted parasitics
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 5 -max_passes 50
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin 5 -max_buffer_percent 2
 read_sdc constraints/shift.sdc
@@ -42,7 +44,7 @@ foreach inst $held {
 }
 
 # Take the wires off every net of a new, resized or moved cell, and route those nets again
-set changed {}
+array set changed {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[info exists before($name)] && $before($name) eq [list [[$inst getMaster] getName] [$inst getLocation]]} {

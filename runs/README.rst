@@ -88,5 +88,13 @@ clock tree the clocks are ideal, so hold figures there are not final.
      - 0
      - 1 router marker; DRC passes
      - 31,295
+   * - `Global route with 20 um clock leaves and the macro gap <grt-leaves-20.rst>`_
+     - global route
+     - -33.4 on global route after repair
+     - -33.4
+     - +11.4
+     - 0
+     - not routed
+     - 31,290
 
 Cell area includes the 12,229 um2 of macros.
