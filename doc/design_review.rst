@@ -111,7 +111,10 @@ Findings
      - Macro clocks at the flops' mean arrival, hold fixed with
        ``HB3xp67`` and ``HB4xp67``, share held under 10%.
      - Hold-buffer share and record write-path slack after the first clock
-       tree. Not yet run; at placement the write path has 633 ps of slack.
+       tree. At placement the write path had 633 ps of slack; on the
+       extracted second routed pass the worst record-bank input has
+       +20.3 ps at SS (``g_bank[6]`` ``addr_in[7]``) with hold buffers at
+       2.24% of cell area.
    * - DR-11
      - Links ran to a crossbar under the south pins and back up, about 270
        um in a cycle that also holds the arbitration.

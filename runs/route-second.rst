@@ -246,6 +246,16 @@ check on low utilization and a square outline, the clock report on slow
 five defects: a broken chain, a chain across domains, hold buffers over the
 share, SLVT over the share and a synchronizer stage on a chain).
 
+Record write path
+-----------------
+
+For the design review's DR-10: on this pass's extracted SS parasitics, in
+an OpenSTA session with the sign-off constraints and derates (which read
+the same -12.5 ps worst setup as the sign-off run), the worst path into any
+``fakeram_256x64`` input has +20.3 ps of slack, into
+``g_bank[6].bank.u_sram.ram/addr_in[7]``. Hold buffers are 4,125 cells,
+2.24% of standard-cell area.
+
 What changed against the first pass
 -----------------------------------
 
