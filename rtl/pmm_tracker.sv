@@ -144,6 +144,7 @@ module pmm_tracker #(
   logic        walk_skip;
   logic        walk_take;
   logic        job_free;
+  logic        init_seen;
 
   // Read port
   logic [5:0]  read_index;
@@ -437,7 +438,18 @@ module pmm_tracker #(
     end
   end
 
-  assign start_next = init_done && !table_open && state[!table_slot] == IDLE;
+  // Start the next table from a local copy of init_done, since the free
+  // stack's own register sits far from the table that the start fans out to.
+  // The copy lags by a cycle, which no start can meet, because tilers get no
+  // link before init_done and the first table stays open until a link arrives.
+  always_ff @(posedge clk) begin
+    if (rst)
+      init_seen <= 1'b0;
+    else
+      init_seen <= init_done;
+  end
+
+  assign start_next = init_seen && !table_open && state[!table_slot] == IDLE;
 
   // Step the slots through binning, saving and rendering
   always_ff @(posedge clk) begin
