@@ -38,6 +38,13 @@ read_slang --top $top -G MACROTILES=$macrotiles --ignore-assertions \
 setattr -unset init
 hierarchy -check -top $top
 
+# Map register arrays to flops
+# Map every array to one flop per element bit before synth. Its memory passes would
+# widen the arrays and name the flops by merged word, which the RTL check cannot pair.
+yosys proc
+memory_collect
+memory_map
+
 # Generic synthesis, flattened
 synth -flatten -top $top -noabc
 opt_clean -purge
