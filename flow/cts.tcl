@@ -107,6 +107,71 @@ detailed_placement
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 estimate_parasitics -placement
+
+# Split the register clock pins into those behind a clock gate and the free ones
+proc clock_sink_arrivals {gate} {
+    set gated [dict create]
+    set front [get_nets -of_objects [get_pins [get_full_name $gate]/GCLK]]
+    while {[llength $front]} {
+        set next {}
+        foreach net $front {
+            foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+                set cell [get_cells -of_objects $pin]
+                if {[string match BUF* [get_property $cell ref_name]]} {
+                    lappend next [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+                } else {
+                    dict set gated [get_full_name $pin] 1
+                }
+            }
+        }
+        set front $next
+    }
+    set sums {0.0 0.0}
+    set counts {0 0}
+    foreach pin [get_pins -hierarchical -filter "is_register_clock == 1" *] {
+        set clocks [get_property $pin clocks]
+        if {[llength $clocks] != 1 || [get_name [lindex $clocks 0]] ne "clk"} {
+            continue
+        }
+        set index [expr {[dict exists $gated [get_full_name $pin]] ? 0 : 1}]
+        lset sums $index [expr {[lindex $sums $index] + [get_property $pin arrival_max_rise]}]
+        lset counts $index [expr {[lindex $counts $index] + 1}]
+    }
+    if {[lindex $counts 0] == 0 || [lindex $counts 1] == 0} {
+        error "no registers behind [get_full_name $gate] or none free"
+    }
+    return [list [expr {[lindex $sums 0] / [lindex $counts 0]}] [expr {[lindex $sums 1] / [lindex $counts 1]}]]
+}
+
+# Delay each clock gate's branch until its mean arrival is within 5 ps of the
+# free registers' or later. The tree builder balances the gated branch on its own,
+# and the second routed pass clocked the ranking's 1,424 gated registers 10 ps
+# early on average and its first ones 15 ps ahead of any free register, while
+# the gated branch's spread of 45 ps fits inside the free registers' 74 ps.
+set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
+foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
+    for {set stage 0} {$stage < 4} {incr stage} {
+        lassign [clock_sink_arrivals $gate] gated_mean free_mean
+        puts [format "Clock gate %s: gated mean %.1f ps, free mean %.1f ps" [get_full_name $gate] $gated_mean $free_mean]
+        if {$free_mean - $gated_mean < 5.0} {
+            break
+        }
+        set gate_inst [$block findInst [get_full_name $gate]]
+        set clock_iterm [$gate_inst findITerm CLK]
+        set delay [odb::dbInst_create $block $delay_master "clock_gate_delay_${stage}_[$gate_inst getId]"]
+        [$delay findITerm A] connect [$clock_iterm getNet]
+        set net [odb::dbNet_create $block "clock_gate_delay_${stage}_[$gate_inst getId]"]
+        $net setSigType CLOCK
+        $clock_iterm disconnect
+        [$delay findITerm Y] connect $net
+        $clock_iterm connect $net
+        lassign [$gate_inst getLocation] gate_x gate_y
+        $delay setLocation [expr {$gate_x - [$delay_master getWidth]}] $gate_y
+        $delay setPlacementStatus PLACED
+        detailed_placement
+        estimate_parasitics -placement
+    }
+}
 report_clock_skew
 report_clock_latency -include_internal_latency > $build_dir/reports/4_cts.latency.txt
 
