@@ -81,11 +81,17 @@ $(B)/5_1_grt.hash: $(B)/4_cts.odb $(SETUP) flow/checks.tcl flow/grt.tcl constrai
 $(B)/5_1_grt.odb: $(B)/5_1_grt.hash
 	$(OPENROAD) flow/grt.tcl 2>&1 | tee $(LOGS)/5_1_grt.log
 
-# Detailed route
+# Detailed route with jemalloc (Debian package libjemalloc2), which returns each
+# batch's freed memory. With the C library's allocator the router held 47.6 GB
+# on 10 threads in the second routed pass.
+JEMALLOC := /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
+ROUTER := LD_PRELOAD=$(JEMALLOC) $(OPENROAD)
+$(JEMALLOC):
+	@echo "$@ is missing: install the Debian package libjemalloc2"; exit 1
 $(B)/5_route.hash: $(B)/5_1_grt.odb $(SETUP) flow/route.tcl FORCE
 	$(stage_hash)
-$(B)/5_route.odb: $(B)/5_route.hash
-	$(OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/5_route.log
+$(B)/5_route.odb: $(B)/5_route.hash | $(JEMALLOC)
+	$(ROUTER) flow/route.tcl 2>&1 | tee $(LOGS)/5_route.log
 
 # Parasitics of the routed database, and repair on them
 $(B)/5_route.spef: $(B)/5_route.odb flow/views_spef.tcl
@@ -93,11 +99,11 @@ $(B)/5_route.spef: $(B)/5_route.odb flow/views_spef.tcl
 	mv $@.tmp $@
 $(B)/5_eco.hash: $(B)/5_route.odb $(B)/5_route.spef $(SETUP) flow/checks.tcl flow/eco.tcl constraints/func.sdc constraints/shift.sdc FORCE
 	$(stage_hash)
-$(B)/5_eco.odb: $(B)/5_eco.hash
-	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/5_eco.log
+$(B)/5_eco.odb: $(B)/5_eco.hash | $(JEMALLOC)
+	$(ROUTER) flow/eco.tcl 2>&1 | tee $(LOGS)/5_eco.log
 
-# Fill and final database, from the ECO's database with ECO=1
-ECO ?= 0
+# Fill and final database, from the ECO's database unless ECO=0
+ECO ?= 1
 FINAL_INPUT := $(if $(filter 1,$(ECO)),$(B)/5_eco.odb,$(B)/5_route.odb)
 $(B)/6_final.hash: $(FINAL_INPUT) $(SETUP) flow/final.tcl constraints/func.sdc FORCE
 	$(stage_hash)
@@ -127,6 +133,13 @@ place-report: $(B)/3_place.odb
 image: $(B)/6_final.odb
 	@mkdir -p $(B)/reports
 	IMAGE_DB=$< IMAGE_FILE=$(B)/reports/6_final.png QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/image.tcl
+
+# Cells and flops by unit, synthesized with the units kept, against the flat netlist
+.PHONY: unit-size
+unit-size: $(B)/1_synth.v
+	@mkdir -p $(LOGS) $(B)/reports
+	UNIT_NETLIST=$(B)/unit_size.v yosys -c scripts/unit_size.tcl > $(LOGS)/unit_size.log
+	python3 scripts/unit_size.py $(B)/unit_size.v $(B)/1_synth.v | tee $(B)/reports/unit_size.txt
 
 # Early sign-off on the placed database
 early: $(B)/3_place.odb

@@ -67,6 +67,7 @@ global_route -end_incremental
 
 # Skip the detailed route when the repair changed nothing, since it costs half an hour on an unchanged block
 if {[array size changed]} {
+    set_thread_count 10
     detailed_route -output_drc $build_dir/reports/5_eco_drc.rpt -verbose 1
 }
 global_connect

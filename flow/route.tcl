@@ -3,7 +3,7 @@ source flow/setup.tcl
 load_stage $build_dir/5_1_grt.odb
 
 # Route on 10 threads, a fixed count so that runs repeat exactly.
-# Detailed routing needs about 50 GB at this size, so keep the thread count moderate.
+# Each thread's worker holds about 2.5 GB at this size, so keep the count moderate.
 set_thread_count 10
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock M4-$max_route_layer
 detailed_route -output_drc $build_dir/reports/5_route_drc.rpt -verbose 1
