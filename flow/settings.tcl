@@ -29,8 +29,15 @@ set pin_layer_vertical M5
 set rail_pitch 0.54
 set strap_pitch_low 5.4
 set strap_pitch_m7 10.8
-set mesh_pitch 12.5
-set mesh_width 1.6
+# Bump sites of each rail, measured from the die's lower-left corner
+set bump_pitch 50.0
+set bump_origin {VDD 25.0 VSS 50.0}
+# A 10 um mesh pitch puts a strap of each rail on each of its bump rows and columns
+set mesh_pitch 10.0
+set mesh_width 2.0
+set dense_masters {fakeregfile_32x46}
+set dense_pitch_m5 0.96
+set dense_pitch_m7 3.04
 
 # Scan, with each synchronizer's first stage found by name and its second by connection
 set scan_chains 16
