@@ -148,10 +148,120 @@ Size
 ``MACROTILES`` is 32 to 64. It was planned at 64 and was set after the
 first synthesis to the value whose cell count comes nearest the estimate of
 50,000 cells. Synthesis gave 145,498 logic cells at 64, 133,526 at 48 and
-113,183 at 32, so ``MACROTILES`` is 32, and the block stands at 2.3 times the
-estimate. The eight record banks (their coalescing queues, write-back
-buffers and link-effect queues) and the tracker's per-macrotile update logic
-take most of it. The macrotile fields stay 6 bits wide whatever its value.
+113,183 at 32, so ``MACROTILES`` is 32. The planned size is corrected to the
+measured one: at commit 6d30ff9 the flat synthesis gives 116,645 logic cells
+and 16,029 flip-flops, 2.3 times the estimate, with the function unchanged.
+The macrotile fields stay 6 bits wide whatever its value.
+
+The flow synthesizes ``pmm`` flat, so its netlist does not tell the units
+apart. ``make unit-size`` synthesizes the same RTL with the flow's settings
+but keeps each unit as its own module, and writes ``reports/unit_size.txt``
+in the build folder. Logic cells leave out buffers, ties and macros, as the
+size check counts them. The figures below are from commit 6d30ff9.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Instances
+     - Logic cells
+     - Share
+     - Flip-flops
+     - Macros
+   * - Record banks
+     - ``pmm_record_bank``
+     - 8
+     - 49,186
+     - 41.1%
+     - 8,119
+     - 8
+   * - Macrotile tracker
+     - ``pmm_tracker``
+     - 1
+     - 32,862
+     - 27.5%
+     - 3,837
+     - 2
+   * - Ranking
+     - ``pmm_rank``
+     - 1
+     - 16,117
+     - 13.5%
+     - 1,424
+     - 0
+   * - Free stacks
+     - ``pmm_free_stack``
+     - 2
+     - 9,780
+     - 8.2%
+     - 1,120
+     - 4
+   * - Tile dispatcher
+     - ``pmm_dispatcher``
+     - 1
+     - 3,002
+     - 2.5%
+     - 548
+     - 8
+   * - Retire admission
+     - ``pmm_retire_port``
+     - 1
+     - 2,833
+     - 2.4%
+     - 312
+     - 0
+   * - Update crossbar
+     - ``pmm_update_xbar``
+     - 1
+     - 2,236
+     - 1.9%
+     - 118
+     - 0
+   * - Tiler port
+     - ``pmm_tiler_port``
+     - 1
+     - 1,672
+     - 1.4%
+     - 345
+     - 0
+   * - Register port
+     - ``pmm_regs``, ``pmm_reg_bridge``
+     - 1 each
+     - 1,892
+     - 1.6%
+     - 377
+     - 0
+   * - Top level (reset synchronizers)
+     - ``pmm``
+     - 1
+     - 22
+     - 0.0%
+     - 6
+     - 0
+   * - Sum of the units
+     -
+     -
+     - 119,602
+     - 100%
+     - 16,206
+     - 22
+   * - Flat synthesis (``make synth``)
+     -
+     -
+     - 116,645
+     -
+     - 16,029
+     - 22
+
+The record banks (their coalescing queues, write-back buffers and
+link-effect queues), the tracker's per-macrotile update logic and the
+ranking network hold 82% of the logic cells and 83% of the flip-flops. One
+record bank comes to about 6,150 logic cells and 1,015 flip-flops. The sum
+of the units is 2.5% above the flat netlist in logic cells and 1.1% in
+flip-flops, because constants and unused outputs are not propagated across a
+kept unit boundary. Read the table for the split between units and the flat
+netlist for the size of the block.
 
 Floorplan
 ---------
