@@ -384,6 +384,12 @@ buffers stand beside the ``clk`` pin, so the port's driver sees a short wire
 and the root buffer drives the trunk to the core's centre. An LVT tree with
 the tool's own clusters had nine stages and 435 ps of insertion at SS.
 
+The ranking network's clock gate drives its 1,424 registers through a branch
+that the tree builder balances on its own, and that branch came out 10 ps
+early on average. After the tree, the flow compares the mean arrival of the
+gated registers with that of the free ones at SS and puts a ``BUFx4`` ahead
+of the gate while the gated branch is more than 5 ps early.
+
 Each reset is synchronized into its own domain by ``pmm_reset_sync`` in
 assertion and release, and every register has a synchronous reset because
 ASAP7 scan flops have no asynchronous reset. Ready and acknowledge registers
