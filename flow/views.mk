@@ -11,31 +11,39 @@ views_default_goal := $(.DEFAULT_GOAL)
 
 VIEWS ?= $(B)/views
 VIEW_DB ?= $(B)/6_final.odb
-VIEW_PARASITICS ?= $(VIEWS)/$(DESIGN_NAME).spef
+VIEW_PARASITICS ?= extracted
 VIEW_LOGS ?= $(B)/logs
 VIEW_CORNERS := ss ff tt
+VIEW_MODES := func shift
 VIEW_LOG = $(VIEW_LOGS)/$(notdir $(VIEWS))_$(1).log
-VIEW_ENV = VIEW_DB=$(VIEW_DB) VIEW_PARASITICS=$(VIEW_PARASITICS) VIEW_FILE=$@.tmp
+VIEW_ENV = VIEW_DB=$(VIEW_DB) VIEW_FILE=$@.tmp
 
-VIEW_MODELS := $(VIEWS)/$(DESIGN_NAME).lef $(VIEWS)/$(DESIGN_NAME).sdc \
-    $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN_NAME)_$(corner).lib)
+# Parasitics of one corner, or placement for estimates on a placed database
+VIEW_SPEF = $(if $(filter placement,$(VIEW_PARASITICS)),placement,$(VIEWS)/$(DESIGN_NAME)_$(1).spef)
+
+VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN_NAME)_$(corner).lib)
+VIEW_SDCS := $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(DESIGN_NAME)_$(mode).sdc)
+VIEW_SPEFS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN_NAME)_$(corner).spef)
+VIEW_MODELS := $(VIEWS)/$(DESIGN_NAME).lef $(VIEW_LIBS) $(VIEW_SDCS)
 
 .PHONY: views view-models views-placed views-spef-bad
-views: $(VIEW_MODELS) $(VIEWS)/$(DESIGN_NAME).spef $(VIEWS)/$(DESIGN_NAME).v $(VIEWS)/$(DESIGN_NAME).gds
+views: $(VIEW_MODELS) $(VIEW_SPEFS) $(VIEWS)/$(DESIGN_NAME).v $(VIEWS)/$(DESIGN_NAME).gds
 view-models: $(VIEW_MODELS)
 
 # Try the abstract, models and constraints on the placed database, with placement parasitics
 views-placed: $(B)/3_place.odb
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) view-models VIEW_DB=$< VIEWS=$(B)/views-placed VIEW_PARASITICS=placement
 
-# Layout and netlist as the final stage wrote them
+# Layout as the final stage wrote it and sign-off reads it, fill included
 $(VIEWS)/$(DESIGN_NAME).gds: $(B)/6_final.gds
 	@mkdir -p $(VIEWS)
 	cp $< $@
 
-$(VIEWS)/$(DESIGN_NAME).v: $(B)/6_final.odb
-	@mkdir -p $(VIEWS)
-	cp $(B)/6_final.v $@
+# Netlist with scan, without fill and tap cells
+$(VIEWS)/$(DESIGN_NAME).v: $(VIEW_DB) $(SETUP) flow/views_netlist.tcl
+	@mkdir -p $(VIEWS) $(VIEW_LOGS)
+	$(VIEW_ENV) $(OPENROAD) flow/views_netlist.tcl 2>&1 | tee $(call VIEW_LOG,netlist)
+	mv $@.tmp $@
 
 # Abstract
 $(VIEWS)/$(DESIGN_NAME).lef: $(VIEW_DB) $(SETUP) flow/views_lef.tcl
@@ -43,25 +51,28 @@ $(VIEWS)/$(DESIGN_NAME).lef: $(VIEW_DB) $(SETUP) flow/views_lef.tcl
 	$(VIEW_ENV) $(OPENROAD) flow/views_lef.tcl 2>&1 | tee $(call VIEW_LOG,lef)
 	mv $@.tmp $@
 
-# Parasitics from the routed layout
-$(VIEWS)/$(DESIGN_NAME).spef: $(VIEW_DB) $(SETUP) flow/views_spef.tcl
+# Parasitics from the routed layout. The kit has one set of extraction rules,
+# so every corner gets the same file, as at sign-off.
+$(VIEWS)/$(DESIGN_NAME)_ss.spef: $(VIEW_DB) $(SETUP) flow/views_spef.tcl
 	@mkdir -p $(VIEWS) $(VIEW_LOGS)
 	$(VIEW_ENV) $(OPENROAD) flow/views_spef.tcl 2>&1 | tee $(call VIEW_LOG,spef)
 	mv $@.tmp $@
-
-# Functional constraints with the port budgets resolved
-$(VIEWS)/$(DESIGN_NAME).sdc: $(VIEW_DB) $(filter-out placement,$(VIEW_PARASITICS)) $(SETUP) flow/views_sdc.tcl constraints/func.sdc
-	@mkdir -p $(VIEWS) $(VIEW_LOGS)
-	$(VIEW_ENV) $(OPENROAD) flow/views_sdc.tcl 2>&1 | tee $(call VIEW_LOG,sdc)
-	! grep -E 'STA-[0-9]+.* not found' $(call VIEW_LOG,sdc)
-	mv $@.tmp $@
+$(VIEWS)/$(DESIGN_NAME)_ff.spef $(VIEWS)/$(DESIGN_NAME)_tt.spef: $(VIEWS)/$(DESIGN_NAME)_ss.spef
+	cp $< $@
 
 # Timing models, each corner in a session of its own
-$(VIEWS)/$(DESIGN_NAME)_%.lib: $(VIEW_DB) $(filter-out placement,$(VIEW_PARASITICS)) flow/settings.tcl flow/views_setup.tcl \
+$(VIEWS)/$(DESIGN_NAME)_%.lib: $(VIEW_DB) $(filter-out placement,$(call VIEW_SPEF,%)) flow/settings.tcl flow/views_setup.tcl \
         flow/views_lib.tcl constraints/views.sdc constraints/func.sdc
 	@mkdir -p $(VIEWS) $(VIEW_LOGS)
-	VIEW_CORNER=$* $(VIEW_ENV) $(OPENROAD) flow/views_lib.tcl 2>&1 | tee $(call VIEW_LOG,lib_$*)
+	VIEW_CORNER=$* VIEW_PARASITICS=$(call VIEW_SPEF,$*) $(VIEW_ENV) $(OPENROAD) flow/views_lib.tcl 2>&1 | tee $(call VIEW_LOG,lib_$*)
 	! grep -E 'STA-[0-9]+.* not found' $(call VIEW_LOG,lib_$*)
+	mv $@.tmp $@
+
+# Constraints for the top, one file a mode, with the models' budget references
+$(VIEWS)/$(DESIGN_NAME)_%.sdc: $(VIEW_LIBS) flow/views_sdc.tcl constraints/%.sdc
+	@mkdir -p $(VIEWS) $(VIEW_LOGS)
+	VIEW_MODE=$* VIEW_CORNERS="$(VIEW_CORNERS)" DESIGN_NAME=$(DESIGN_NAME) VIEW_FILE=$@.tmp \
+	    $(OPENROAD) flow/views_sdc.tcl 2>&1 | tee $(call VIEW_LOG,sdc_$*)
 	mv $@.tmp $@
 
 # Show that the parasitics step stops on a database without routing
