@@ -97,10 +97,14 @@ $(B)/5_route.odb: $(B)/5_route.hash | $(JEMALLOC)
 $(B)/5_route.spef: $(B)/5_route.odb flow/views_spef.tcl
 	VIEW_DB=$< VIEW_FILE=$@.tmp $(OPENROAD) flow/views_spef.tcl 2>&1 | tee $(LOGS)/5_extract.log
 	mv $@.tmp $@
-$(B)/5_eco.hash: $(B)/5_route.odb $(B)/5_route.spef $(SETUP) flow/checks.tcl flow/eco.tcl constraints/func.sdc constraints/shift.sdc FORCE
+# The repair runs with the C library's allocator, since with jemalloc it stopped on
+# a signal in dbBlock::designIsRouted after repair_design on the third pass
+$(B)/5_eco.hash: $(B)/5_route.odb $(B)/5_route.spef $(SETUP) flow/checks.tcl flow/eco.tcl flow/eco_route.tcl \
+    constraints/func.sdc constraints/shift.sdc FORCE
 	$(stage_hash)
 $(B)/5_eco.odb: $(B)/5_eco.hash | $(JEMALLOC)
-	$(ROUTER) flow/eco.tcl 2>&1 | tee $(LOGS)/5_eco.log
+	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/5_eco.log
+	$(ROUTER) flow/eco_route.tcl 2>&1 | tee $(LOGS)/5_eco_route.log
 
 # Fill and final database, from the ECO's database unless ECO=0
 ECO ?= 1

@@ -6,6 +6,15 @@ set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock M4-$max_route_layer
 
+# Rename each net that shares its name with an instance, such as the clock gate's
+# delay stage, since a SPEF reader takes such a net's nodes for that instance's pins
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+    if {[$block findInst [$net getName]] ne "NULL"} {
+        $net rename "[$net getName]_net"
+    }
+}
+
 # Time on the parasitics extracted from the routed wires
 foreach corner {ss ff} {
     read_spef -corner $corner $build_dir/5_route.spef
@@ -13,7 +22,6 @@ foreach corner {ss ff} {
 report_stage 5_route
 
 # Note each cell's master and place, to find the nets that the repair touches
-set block [ord::get_db_block]
 array set before {}
 foreach inst [$block getInsts] {
     set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation]]
@@ -65,10 +73,5 @@ foreach {name net} [array get changed] {
 }
 global_route -end_incremental
 
-# Skip the detailed route when the repair changed nothing, since it costs half an hour on an unchanged block
-if {[array size changed]} {
-    set_thread_count 10
-    detailed_route -output_drc $build_dir/reports/5_eco_drc.rpt -verbose 1
-}
-global_connect
-save_stage 5_eco
+# Route the changed nets in a session of its own, which runs with jemalloc
+save_stage 5_eco_repair
