@@ -438,6 +438,106 @@ macros at their stated power.
 Cells are LVT, with SLVT only in the clock tree and where timing needs it,
 at most 32% of cells.
 
+Supply drop budget
+~~~~~~~~~~~~~~~~~~
+
+The supply enters at the bump sites given above, one point on an M9 strap per
+bump, and reaches a cell or a macro pin through the levels in the table. Their
+drops add, so the limit of 3% of 0.7 V, 21 mV per rail, is shared between
+them. The same shares hold for VDD and VSS. A cell ends on the M1 and M2
+rails, and a macro ends on its own M4 stripes, so each load uses only one of
+the last two rows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Share (mV)
+     - Grid that meets it
+   * - Bump feed and spreading in M9 and M8, to the M8 strap over the load
+     - 15.5
+     - M9 (vertical) and M8 (horizontal) straps 2.0 um wide, VDD and VSS
+       alternating at 1.0 um spacing, 6 um pitch per rail, a VDD strap
+       centred on the first VDD bump row and column; 17 x 18 cuts at
+       0.114 um pitch at each crossing
+   * - M8 to M7
+     - 0.5
+     - M7 straps 0.544 um wide at 10.8 um pitch per rail; 18 x 5 cuts at
+       0.114 um pitch under each M8 strap
+   * - M7 to M6
+     - 1.5
+     - M6 straps 0.288 um wide at 5.4 um pitch per rail; 4 x 7 cuts at
+       0.078 um pitch at each M7 crossing
+   * - M6 to M5
+     - 1.0
+     - M5 straps 0.12 um wide at 5.4 um pitch per rail; 2 cuts at each M6
+       crossing
+   * - M5 to the M1 and M2 rails (cells)
+     - 2.5
+     - Rails 0.018 um wide every 0.54 um; a V2 to V4 stack at every M5
+       crossing
+   * - M5 to the M4 stripes (macros)
+     - 2.5
+     - Own M5 straps (0.12 um, 0.96 um pitch per rail) over each
+       ``fakeregfile_32x46`` and ``fakeram7_64x28``, own M7 straps
+       (0.544 um, 3.04 um pitch) over each register file and own M6 straps
+       (0.544 um, 2.0 um pitch) over the 64x28 macros; the large SRAMs use
+       the core's M5 straps
+
+The mesh takes most of the limit because M9 and M8 are thin (0.4 ohm per
+square at sign-off) and a whole bump's current enters at one point. A 2.0 um
+strap is the widest that the kit allows, and 1.0 um is the smallest spacing
+between such straps, so M8 and M9 cannot carry more metal for either rail.
+The mesh share is set by the rows at the south edge, which lie 50 um below
+the first VSS bump row. Away from that edge the mesh takes 7 to 9 mV, and
+the levels below may then take more than their row shows, as long as the
+part below M8 stays within 5.5 mV.
+
+M8 and M9 carry no signals, so the mesh costs no routing, and the core's M5,
+M6 and M7 straps are the same as before. The macros' own straps do cost
+tracks. Over each register file the M5 straps block about 70 of its 126 M5
+tracks and the M7 straps about 40 of its 95 M7 tracks, which the south-edge
+pins routed over the register files must share (the busiest used 45 M5 and
+18 M7 tracks in the second routed pass). Over the 64x28 macros the M6 straps
+block about two thirds of the M6 tracks.
+
+The figures below are those of the worst pins in the sign-off drop check of
+this grid, rebuilt on the database of the second routed pass (commit 3fc9497).
+Each level is read at the nearest grid node of each layer above the pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Mesh
+     - M8 to M5
+     - M5 to load
+     - Total (mV)
+   * - VSS, cell ``macro_clock_buffer_15`` by ``dispatcher.core[7]``
+     - 13.4
+     - 0.9
+     - 5.4
+     - 19.7
+   * - VSS, ``dispatcher.core[0].queue.regfile``
+     - 15.3
+     - 3.0
+     - 0.7
+     - 19.0
+   * - VDD, ``tracker.merge.slot[0].counts.ram``
+     - 8.1
+     - 2.9
+     - 1.5
+     - 12.5
+   * - VDD, ``dispatcher.core[2].queue.regfile``
+     - 7.1
+     - 3.6
+     - 1.3
+     - 11.9
+
+Note that the clock buffer by ``dispatcher.core[7]`` takes 5.4 mV in its
+rails, over their share, because its row ends at the register file's halo
+4.3 um past the last M5 strap that reaches the row. The total still holds.
+
 Test
 ----
 

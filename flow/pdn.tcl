@@ -14,20 +14,21 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pit
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch_low -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48 -pitch $strap_pitch_m7 -offset 2.0
 
-# Centre an M8 and an M9 strap of each rail on its bump rows and columns, so that every bump lands on a crossing.
-# An offset places a strap's centre line from the core's corner.
+# Alternate M8 and M9 straps of the two rails at the kit's widest strap and closest wide-metal spacing,
+# with a VDD strap centred on the first VDD bump, so that every bump lies within 2 um of a strap of its rail.
+# An offset places the first strap's centre line from the core's corner, and VSS comes first.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set core [$block getCoreArea]
-set core_dx [expr {double([$core xMin] - [$die xMin]) / $dbu}]
-set core_dy [expr {double([$core yMin] - [$die yMin]) / $dbu}]
-foreach {net origin} $bump_origin {
-    add_pdn_stripe -grid core -layer M8 -nets $net -width $mesh_width -pitch $mesh_pitch \
-        -offset [expr {fmod($origin - $core_dy + $bump_pitch, $mesh_pitch)}]
-    add_pdn_stripe -grid core -layer M9 -nets $net -width $mesh_width -pitch $mesh_pitch \
-        -offset [expr {fmod($origin - $core_dx + $bump_pitch, $mesh_pitch)}]
-}
+set mesh_first [expr {$vdd_bump_origin - $mesh_pitch / 2}]
+set mesh_spacing [expr {$mesh_pitch / 2 - $mesh_width}]
+set offset_y [expr {fmod($mesh_first - double([$core yMin] - [$die yMin]) / $dbu, $mesh_pitch)}]
+set offset_x [expr {fmod($mesh_first - double([$core xMin] - [$die xMin]) / $dbu, $mesh_pitch)}]
+add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch \
+    -offset [expr {$offset_y < 0 ? $offset_y + $mesh_pitch : $offset_y}]
+add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch \
+    -offset [expr {$offset_x < 0 ? $offset_x + $mesh_pitch : $offset_x}]
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -39,21 +40,29 @@ add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.114 0.114}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # Join the large SRAMs' M4 stripes to the M5 straps over them
-set sram_masters [lsearch -all -inline -not -regexp $macro_masters [join $dense_masters |]]
+set sram_masters [lsearch -all -inline -not -regexp $macro_masters [join [concat $regfile_masters $corner_masters] |]]
 define_pdn_grid -name macros -voltage_domains CORE -macro -cells $sram_masters \
     -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
 add_pdn_connect -grid macros -layers {M4 M5}
 
-# Give the small, dense macros their own M5 and M7 straps.
-# Each draws several milliamperes through a few M4 stripes, which one M5 strap and the M6 straps alone cannot carry.
-define_pdn_grid -name dense -voltage_domains CORE -macro -cells $dense_masters \
-    -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
-add_pdn_stripe -grid dense -layer M5 -width 0.12 -spacing 0.36 -pitch $dense_pitch_m5 -offset 0.3
-add_pdn_stripe -grid dense -layer M7 -width 0.544 -spacing 0.976 -pitch $dense_pitch_m7 -offset 0.5
-add_pdn_connect -grid dense -layers {M4 M5}
-add_pdn_connect -grid dense -layers {M5 M6}
-add_pdn_connect -grid dense -layers {M6 M7} -cut_pitch {0.078 0.078}
-add_pdn_connect -grid dense -layers {M7 M8} -cut_pitch {0.114 0.114}
+# Cross the small macros' M4 stripes with their own M5 straps.
+# Each draws several milliamperes through a few stripes, more than one core M5 strap can take.
+# The register files keep no halo, so that the core's M5 straps still reach the rows beside them.
+foreach {grid masters halo} [list regfiles $regfile_masters 0 corner $corner_masters $macro_halo] {
+    define_pdn_grid -name $grid -voltage_domains CORE -macro -cells $masters -halo [list $halo $halo $halo $halo]
+    add_pdn_stripe -grid $grid -layer M5 -width 0.12 -spacing 0.36 -pitch $dense_pitch_m5 -offset 0.3
+    add_pdn_connect -grid $grid -layers {M4 M5}
+    add_pdn_connect -grid $grid -layers {M5 M6}
+}
+
+# Spread the 64x28 macros' current to the core's M7 straps on wide M6 straps of their own
+add_pdn_stripe -grid corner -layer M6 -width 0.544 -spacing 0.456 -pitch $corner_pitch_m6 -offset 0.5
+add_pdn_connect -grid corner -layers {M6 M7} -cut_pitch {0.078 0.078}
+
+# Carry the register files' current straight up to M8 on their own M7 straps
+add_pdn_stripe -grid regfiles -layer M7 -width 0.544 -spacing 0.976 -pitch $dense_pitch_m7 -offset 0.5
+add_pdn_connect -grid regfiles -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid regfiles -layers {M7 M8} -cut_pitch {0.114 0.114}
 
 pdngen
 check_power_grid -net VDD

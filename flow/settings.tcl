@@ -29,15 +29,16 @@ set pin_layer_vertical M5
 set rail_pitch 0.54
 set strap_pitch_low 5.4
 set strap_pitch_m7 10.8
-# Bump sites of each rail, measured from the die's lower-left corner
-set bump_pitch 50.0
-set bump_origin {VDD 25.0 VSS 50.0}
-# A 10 um mesh pitch puts a strap of each rail on each of its bump rows and columns
-set mesh_pitch 10.0
+# The first VDD bump's row and column, from the die's lower-left corner
+set vdd_bump_origin 25.0
+# M8 and M9 straps at the kit's maximum width, VDD and VSS alternating
+set mesh_pitch 6.0
 set mesh_width 2.0
-set dense_masters {fakeregfile_32x46}
+set regfile_masters {fakeregfile_32x46}
+set corner_masters {fakeram7_64x28}
 set dense_pitch_m5 0.96
 set dense_pitch_m7 3.04
+set corner_pitch_m6 2.0
 
 # Scan, with each synchronizer's first stage found by name and its second by connection
 set scan_chains 16
