@@ -160,7 +160,7 @@ foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
         set clock_iterm [$gate_inst findITerm CLK]
         set delay [odb::dbInst_create $block $delay_master "clock_gate_delay_${stage}_[$gate_inst getId]"]
         [$delay findITerm A] connect [$clock_iterm getNet]
-        set net [odb::dbNet_create $block "clock_gate_delay_${stage}_[$gate_inst getId]"]
+        set net [odb::dbNet_create $block "clock_gate_delayed_${stage}_[$gate_inst getId]"]
         $net setSigType CLOCK
         $clock_iterm disconnect
         [$delay findITerm Y] connect $net
