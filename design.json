@@ -4,6 +4,7 @@
     "rtl/pmm_clock_gate.sv",
     "rtl/pmm_rank_exchange.sv",
     "rtl/pmm_rank_maximum.sv",
+    "rtl/pmm_rank_register.sv",
     "rtl/pmm_regs.sv",
     "rtl/pmm_reset_sync.sv",
     "rtl/pmm_retire_port.sv",

@@ -238,11 +238,10 @@ Ranking network
 
 The network compares 19-bit keys: the live-page count above the inverted
 macrotile number, so a larger key ranks first and equal counts go to the lower
-number. Ineligible entries, and positions above ``MACROTILES``, get a count of
-zero, and picks with a zero count are not reported. The structure follows the
-bitonic network described in "Bitonic Sorter in Verilog: Sorting Network with
-Code", section "Stage and comparator count", where a full sort of eight takes
-6 stages and 24 comparators.
+number. Ineligible entries get a count of zero, and picks with a zero count are
+not reported. The structure follows the bitonic network described in "Bitonic
+Sorter in Verilog: Sorting Network with Code", section "Stage and comparator
+count", where a full sort of eight takes 6 stages and 24 comparators.
 
 .. list-table::
    :header-rows: 1
@@ -278,9 +277,19 @@ and ``b[3-i]`` of two sorted lists of four, which leaves the top four as a
 bitonic sequence, and sorts it in two more stages. The first two stages are
 fed from the table flops and are captured at the edge after ``start``.
 
+The table is for 64 macrotiles. Only the groups and merge nodes that hold a
+macrotile below ``MACROTILES`` are built, and a merge node without a second
+list passes the first one on through the same registers, so the result still
+arrives 8 cycles after the start. At 32 macrotiles there are four groups, and
+merge level 3 only delays the list.
+
 Every register of the network sits behind one ``pmm_clock_gate``, enabled
 while ``rst`` or ``start`` is high or a result is in flight. The gate's test
-enable is ``scan_en``. Only the valid bits are reset.
+enable is ``scan_en``. Only the valid bits are reset. A key register
+(``pmm_rank_register``) holds the count and only the index bits that differ
+between the macrotiles that can reach its position. The other index bits, and
+positions that no macrotile can reach, are constants in logic, so no register
+of the network holds a constant.
 
 Dispatcher
 ----------

@@ -429,8 +429,7 @@ Mutants
 -------
 
 The sign-off mutant check catches 28 of 30 mutants over all modules and 18
-of 20 in control logic. A mutant of the ranking network in macrotiles 56 to
-63, which do not exist at ``MACROTILES`` 32, is set aside by the check. The
+of 20 in control logic. The
 four survivors change nothing that the ports can show:
 
 .. list-table::

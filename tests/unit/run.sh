@@ -17,7 +17,7 @@ for macrotiles in 64 48 32; do
     --top-module scheduling_tb -GM=$macrotiles --Mdir "$dir/obj" \
     sim/models/fakeram7_64x28.v sim/models/fakeregfile_32x46.v \
     rtl/pmm_clock_gate.sv rtl/pmm_sram_64x28.sv rtl/pmm_rf_32x46.sv \
-    "$rtl"/pmm_rank_exchange.sv "$rtl"/pmm_rank_maximum.sv "$rtl"/pmm_rank.sv \
+    "$rtl"/pmm_rank_exchange.sv "$rtl"/pmm_rank_maximum.sv "$rtl"/pmm_rank_register.sv "$rtl"/pmm_rank.sv \
     "$rtl"/pmm_tracker_merge.sv "$rtl"/pmm_tracker.sv "$rtl"/pmm_dispatcher.sv \
     tests/unit/scheduling_tb.sv > "$dir/build.log" 2>&1 || { tail -30 "$dir/build.log"; exit 1; }
 
