@@ -98,3 +98,19 @@ clock tree the clocks are ideal, so hold figures there are not final.
      - 31,290
 
 Cell area includes the 12,229 um2 of macros.
+   * - `Detailed-route memory with jemalloc <route-memory.rst>`_
+     - first iteration of detailed route
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 47,127 after iteration 0
+     - not recorded
+   * - `Third routed pass <route-third.rst>`_
+     - GDS without the ECO stage; part of sign-off
+     - -13.8 on global route after repair; see record
+     - -27.3 on global route
+     - +14.4 on global route
+     - 0
+     - 0 router markers
+     - 31,089
