@@ -99,12 +99,12 @@ $(B)/5_route.spef: $(B)/5_route.odb flow/views_spef.tcl
 	mv $@.tmp $@
 # The repair runs with the C library's allocator, since with jemalloc it stopped on
 # a signal in dbBlock::designIsRouted after repair_design on the third pass
-$(B)/5_eco.hash: $(B)/5_route.odb $(B)/5_route.spef $(SETUP) flow/checks.tcl flow/eco.tcl flow/eco_route.tcl \
+$(B)/5_eco.hash: $(B)/5_route.odb $(B)/5_route.spef $(SETUP) flow/checks.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_route.sh \
     constraints/func.sdc constraints/shift.sdc FORCE
 	$(stage_hash)
 $(B)/5_eco.odb: $(B)/5_eco.hash | $(JEMALLOC)
 	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/5_eco.log
-	$(ROUTER) flow/eco_route.tcl 2>&1 | tee $(LOGS)/5_eco_route.log
+	flow/eco_route.sh $(B) $(LOGS) env LD_PRELOAD=$(JEMALLOC) $(OPENROAD)
 
 # Fill and final database, from the ECO's database unless ECO=0
 ECO ?= 1

@@ -20,6 +20,108 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink
     -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter
 repair_clock_nets
 
+# Hang each register that the tree builder left on an inner branch of the tree on
+# the nearest leaf below that branch, through buffers alone, so that it keeps its
+# clock gate and gets the leaves' depth. In the third routed pass one ranking
+# register sat on a second-stage buffer behind the clock gate and arrived 25 ps
+# before any other register (216.1 ps at SS against 241.3), which alone put the
+# skew over all sinks at 85.7 ps where the others spread over 60.5 ps.
+proc clock_output_net {iterm} {
+    set inst [$iterm getInst]
+    foreach term [$inst getITerms] {
+        if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
+            return [$term getNet]
+        }
+    }
+    return NULL
+}
+proc clock_loads {net} {
+    set buffers {}
+    set registers {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set master [[$iterm getInst] getMaster]
+        if {[regexp {^(BUF|INV|CKINV|HB)} [$master getName]] && [clock_output_net $iterm] eq "NULL"} {
+            # a load cell that the tree builder adds for balance
+            continue
+        }
+        if {[regexp {^(BUF|INV|CKINV|HB)} [$master getName]] || [string match ICG* [$master getName]]} {
+            lappend buffers $iterm
+        } else {
+            lappend registers $iterm
+        }
+    }
+    return [list $buffers $registers]
+}
+set inner_registers 0
+set front [list [[[ord::get_db_block] findBTerm clk] getNet]]
+while {[llength $front]} {
+    set net [lindex $front 0]
+    set front [lrange $front 1 end]
+    lassign [clock_loads $net] buffers registers
+    foreach iterm $buffers {
+        set below [clock_output_net $iterm]
+        if {$below ne "NULL"} {
+            lappend front $below
+        }
+    }
+    if {![llength $buffers] || ![llength $registers]} {
+        continue
+    }
+    # Leaves below this net through buffers only, not through a clock gate
+    set leaves {}
+    set search {}
+    foreach iterm $buffers {
+        if {![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+            lappend search [clock_output_net $iterm]
+        }
+    }
+    while {[llength $search]} {
+        set below [lindex $search 0]
+        set search [lrange $search 1 end]
+        if {$below eq "NULL"} {
+            continue
+        }
+        lassign [clock_loads $below] below_buffers below_registers
+        if {[llength $below_registers] && ![llength $below_buffers]} {
+            lappend leaves $below
+            continue
+        }
+        foreach iterm $below_buffers {
+            if {![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+                lappend search [clock_output_net $iterm]
+            }
+        }
+    }
+    if {![llength $leaves]} {
+        error "clock net [$net getName] drives registers and buffers, but no leaf lies below it"
+    }
+    foreach iterm $registers {
+        lassign [[$iterm getInst] getLocation] x y
+        set nearest NULL
+        set best 1e30
+        foreach leaf $leaves {
+            foreach term [$leaf getITerms] {
+                if {[$term isOutputSignal]} {
+                    lassign [[$term getInst] getLocation] lx ly
+                    set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+                    if {$distance < $best} {
+                        set best $distance
+                        set nearest $leaf
+                    }
+                }
+            }
+        }
+        puts "Clock tree: [[$iterm getInst] getName] moved from inner net [$net getName] to leaf [$nearest getName], [expr {$best / 1000.0}] um away"
+        $iterm disconnect
+        $iterm connect $nearest
+        incr inner_registers
+    }
+}
+puts "Clock tree: $inner_registers registers moved from inner branches to leaves"
+
 # Move the root buffers beside the clock port, so the port's weak driver sees a short wire
 set block [ord::get_db_block]
 set clock_port [$block findBTerm clk]
