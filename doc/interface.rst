@@ -221,9 +221,10 @@ A page is *freed* when it is sealed and its count is zero, whichever of the
 two happens last. Freeing clears the record and returns the page to its
 slot's free list.
 
-Macrotiles are numbered 0 to ``MACROTILES``-1, where ``MACROTILES`` is 64
-(register ``ID``). Each macrotile holds 64 tiles, numbered 0 to 63 in raster
-order.
+Macrotiles are numbered 0 to ``MACROTILES``-1. ``MACROTILES`` is a parameter
+of the top from 32 to 64, the block is built at 32 (specification, size), and
+register ``ID`` reports it. Each macrotile holds 64 tiles, numbered 0 to 63 in
+raster order.
 
 Link channel
 ------------

@@ -1,6 +1,9 @@
 #!/bin/bash
 # Run the ECO's detailed route, and when the router stops on a pin without an
-# access point (DRT-1231), list the pin and run it again, up to four times.
+# access point inside its window (DRT-1231), list the pin, so that its net is
+# routed again from its guides, and run it again, up to eight times. Each
+# attempt repeats pin access (about 6 minutes), and the third pass's repaired
+# database stopped on a new pin in each of its first attempts.
 # Usage: flow/eco_route.sh BUILD_DIR LOG_DIR ROUTER_COMMAND...
 set -euo pipefail
 build_dir=$1
@@ -8,7 +11,7 @@ log_dir=$2
 shift 2
 access_file=$build_dir/5_eco_access.txt
 : > "$access_file"
-for attempt in 1 2 3 4; do
+for attempt in 1 2 3 4 5 6 7 8; do
     log=$log_dir/5_eco_route.$attempt.log
     if "$@" flow/eco_route.tcl > "$log" 2>&1; then
         cp "$log" "$log_dir/5_eco_route.log"
@@ -28,5 +31,5 @@ for attempt in 1 2 3 4; do
     echo "ECO route: attempt $attempt stopped on DRT-1231 at $pin"
     echo "$pin" >> "$access_file"
 done
-echo "ECO route: still stopping on DRT-1231 after four attempts"
+echo "ECO route: still stopping on DRT-1231 after eight attempts"
 exit 1
