@@ -149,15 +149,16 @@ Size
 first synthesis to the value whose cell count comes nearest the estimate of
 50,000 cells. Synthesis gave 145,498 logic cells at 64, 133,526 at 48 and
 113,183 at 32, so ``MACROTILES`` is 32. The planned size is corrected to the
-measured one: at commit 6d30ff9 the flat synthesis gives 116,645 logic cells
-and 16,029 flip-flops, 2.3 times the estimate, with the function unchanged.
+measured one: in the fourth routed pass (the ranking registers of commit
+8be1e9e) the flat synthesis gives 117,098 logic cells and 16,029 flip-flops,
+2.3 times the estimate, with the function unchanged.
 The macrotile fields stay 6 bits wide whatever its value.
 
 The flow synthesizes ``pmm`` flat, so its netlist does not tell the units
 apart. ``make unit-size`` synthesizes the same RTL with the flow's settings
 but keeps each unit as its own module, and writes ``reports/unit_size.txt``
 in the build folder. Logic cells leave out buffers, ties and macros, as the
-size check counts them. The figures below are from commit 6d30ff9.
+size check counts them. The figures below are from the fourth routed pass.
 
 .. list-table::
    :header-rows: 1
@@ -172,29 +173,29 @@ size check counts them. The figures below are from commit 6d30ff9.
    * - Record banks
      - ``pmm_record_bank``
      - 8
-     - 49,186
-     - 41.1%
+     - 49,851
+     - 41.9%
      - 8,119
      - 8
    * - Macrotile tracker
      - ``pmm_tracker``
      - 1
-     - 32,862
-     - 27.5%
+     - 32,512
+     - 27.3%
      - 3,837
      - 2
    * - Ranking
      - ``pmm_rank``
      - 1
-     - 16,117
-     - 13.5%
+     - 15,189
+     - 12.8%
      - 1,424
      - 0
    * - Free stacks
      - ``pmm_free_stack``
      - 2
-     - 9,780
-     - 8.2%
+     - 9,823
+     - 8.3%
      - 1,120
      - 4
    * - Tile dispatcher
@@ -242,14 +243,14 @@ size check counts them. The figures below are from commit 6d30ff9.
    * - Sum of the units
      -
      -
-     - 119,602
+     - 119,032
      - 100%
      - 16,206
      - 22
    * - Flat synthesis (``make synth``)
      -
      -
-     - 116,645
+     - 117,098
      -
      - 16,029
      - 22
@@ -257,8 +258,8 @@ size check counts them. The figures below are from commit 6d30ff9.
 The record banks (their coalescing queues, write-back buffers and
 link-effect queues), the tracker's per-macrotile update logic and the
 ranking network hold 82% of the logic cells and 83% of the flip-flops. One
-record bank comes to about 6,150 logic cells and 1,015 flip-flops. The sum
-of the units is 2.5% above the flat netlist in logic cells and 1.1% in
+record bank comes to about 6,230 logic cells and 1,015 flip-flops. The sum
+of the units is 1.7% above the flat netlist in logic cells and 1.1% in
 flip-flops, because constants and unused outputs are not propagated across a
 kept unit boundary. Read the table for the split between units and the flat
 netlist for the size of the block.

@@ -96,8 +96,6 @@ clock tree the clocks are ideal, so hold figures there are not final.
      - 0
      - not routed
      - 31,290
-
-Cell area includes the 12,229 um2 of macros.
    * - `Detailed-route memory with jemalloc <route-memory.rst>`_
      - first iteration of detailed route
      - not timed
@@ -114,3 +112,13 @@ Cell area includes the 12,229 um2 of macros.
      - 0
      - 0 router markers
      - 31,089
+   * - `ECO route on the third pass's repaired database <eco-route.rst>`_
+     - ECO detailed route, stopped in iteration 1
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 827 after iteration 0
+     - not recorded
+
+Cell area includes the 12,229 um2 of macros.
