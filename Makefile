@@ -83,9 +83,13 @@ $(B)/5_1_grt.odb: $(B)/5_1_grt.hash
 
 # Detailed route with jemalloc (Debian package libjemalloc2), which returns each
 # batch's freed memory. With the C library's allocator the router held 47.6 GB
-# on 10 threads in the second routed pass.
+# on 10 threads in the second routed pass. jemalloc keeps freed pages for 10 s
+# by default before it gives them back; the router frees each worker's region
+# as the next batch allocates its own, so decay 0 returns them at once (the
+# fourth pass peaked at 45.7 GB on 8 threads with the default decay).
 JEMALLOC := /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
-ROUTER := LD_PRELOAD=$(JEMALLOC) $(OPENROAD)
+ROUTER_ENV := env LD_PRELOAD=$(JEMALLOC) MALLOC_CONF=dirty_decay_ms:0,muzzy_decay_ms:0
+ROUTER := $(ROUTER_ENV) $(OPENROAD)
 $(JEMALLOC):
 	@echo "$@ is missing: install the Debian package libjemalloc2"; exit 1
 $(B)/5_route.hash: $(B)/5_1_grt.odb $(SETUP) flow/route.tcl FORCE
@@ -104,7 +108,7 @@ $(B)/5_eco.hash: $(B)/5_route.odb $(B)/5_route.spef $(SETUP) flow/checks.tcl flo
 	$(stage_hash)
 $(B)/5_eco.odb: $(B)/5_eco.hash | $(JEMALLOC)
 	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/5_eco.log
-	flow/eco_route.sh $(B) $(LOGS) env LD_PRELOAD=$(JEMALLOC) $(OPENROAD)
+	flow/eco_route.sh $(B) $(LOGS) $(ROUTER)
 
 # Fill and final database, from the ECO's database unless ECO=0
 ECO ?= 1

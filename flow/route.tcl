@@ -2,9 +2,10 @@
 source flow/setup.tcl
 load_stage $build_dir/5_1_grt.odb
 
-# Route on 8 threads, a fixed count so that runs repeat exactly.
-# Each thread's worker holds about 2.5 GB at this size: 10 threads peaked at
-# 42.7 GB in the third routed pass, so 8 keep the peak under about 40 GB.
+# Route on 8 threads, a fixed count so that runs repeat exactly. The peak
+# memory did not follow the thread count: 10 threads peaked at 42.7 GB in the
+# third routed pass and 8 at 45.7 GB in the fourth (both with jemalloc's
+# default decay; the Makefile sets it to 0 for the router).
 set_thread_count 8
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock M4-$max_route_layer
 detailed_route -output_drc $build_dir/reports/5_route_drc.rpt -verbose 1
