@@ -110,8 +110,11 @@ $(B)/5_eco.odb: $(B)/5_eco.hash | $(JEMALLOC)
 	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/5_eco.log
 	flow/eco_route.sh $(B) $(LOGS) $(ROUTER)
 
-# Fill and final database, from the ECO's database unless ECO=0
-ECO ?= 1
+# Fill and final database, from the routed database, or from the ECO's with ECO=1.
+# The ECO's detailed route sweeps the whole block in every iteration (over an
+# hour and about 43 GB on the third pass's repair), so it is not yet part of
+# the default build.
+ECO ?= 0
 FINAL_INPUT := $(if $(filter 1,$(ECO)),$(B)/5_eco.odb,$(B)/5_route.odb)
 $(B)/6_final.hash: $(FINAL_INPUT) $(SETUP) flow/final.tcl constraints/func.sdc FORCE
 	$(stage_hash)

@@ -120,8 +120,8 @@ threads and peaks at about 43 GB (`runs/route-memory.rst`).
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | The test command: specification, design, testbench, coverage and mutant checks by `signoff`, the flow through placement, the early sign-off of the placed database, the floorplan check on the placed database and on bad inputs, and the reference model's tests (about 25 minutes, mostly synthesis and placement) |
-| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `final`, `gds` | Flow stages into `build/pmm/`, each redone when its inputs' content changes; `eco` repairs timing and slew on parasitics extracted from the routed database and routes the changed nets |
-| `make ECO=0 gds` | The same without the ECO stage, with fill on the routed database |
+| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final`, `gds` | Flow stages into `build/pmm/`, each redone when its inputs' content changes; the final stage fills the routed database |
+| `make ECO=1 gds` | The same with the ECO stage, which repairs timing and slew on parasitics extracted from the routed database and routes the changed nets (over an hour and about 43 GB; not yet part of the default build) |
 | `make signoff` | Every stage to the GDS, then `signoff run signoff/pmm.toml` beside the project's own checks and the hand-off views; exits non-zero if any of them fails |
 | `make scan-flush`, `reset-sim`, `reset-sim-final`, `check-outline`, `check-clock`, `check-cells` | The project's own checks, each on the final netlist or database |
 | `make checks-bad` | Each own check on its bad input from `tests/cases/`, where it must fail |
