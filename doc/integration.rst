@@ -171,7 +171,8 @@ Power
 -----
 
 The supply pins are stripes on M9 over the whole height of the core, from
-y = 2.151 to 211.149 um, each 1.6 um wide.
+y = 2.151 to 211.149 um, each 2.0 um wide, ``VDD`` and ``VSS`` alternating
+3 um apart.
 
 .. list-table::
    :header-rows: 1
@@ -181,25 +182,27 @@ y = 2.151 to 211.149 um, each 1.6 um wide.
      - First and last x (um, left edge)
      - Pitch (um)
    * - ``VDD``
-     - 23
-     - 7.96, 282.96
-     - 12.5
+     - 48
+     - 6.0, 288.0
+     - 6.0
    * - ``VSS``
-     - 24
-     - 4.36, 291.86
-     - 12.5
+     - 49
+     - 3.0, 291.0
+     - 6.0
 
 The IR analysis assumes the GPU's bump sites on a 50 um grid per rail.
 Measured from the block's lower-left corner, the ``VDD`` bumps stand at
 x = 25 + 50i um and y = 25 + 50j um, and the ``VSS`` bumps at
 x = 50 + 50i um and y = 50 + 50j um. Each bump feeds the nearest M9
 stripe of its rail at the bump's height, one point per bump: 24 ``VDD``
-and 20 ``VSS`` points. With the macros at their stated power (2.0 mW per
-256x128, 1.2 mW per 256x64, 0.5 mW per 32x46 and 0.3 mW per 64x28), the
-static drop was 7.96% on ``VDD`` and 9.48% on ``VSS`` against the limit
-of 3%, worst at the dispatch-queue register files along the south edge.
-This is open. Your chip's own drop adds to the block's, so the block's
-share must be counted against the chip's total.
+and 20 ``VSS`` points. The drop analysis draws each macro's power from
+its Liberty view (the 32x46 register files at 4.4 mW each, for example)
+and adds the limits' 0.5 mW a macro. The drop budget and the grid that
+follows from it are in the specification (Supply drop budget);
+the grid above was measured at 1.80% on ``VDD`` and 2.85% on ``VSS``
+against 3%, rebuilt on the second pass's routed database. Your chip's own
+drop adds to the block's, so the block's share must be counted against the
+chip's total.
 
 On the testbench's sustained workload (6,898 ns at TT, 800 MHz) the block
 drew 121.3 mW, an estimate because the macros' power comes from their

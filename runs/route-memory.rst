@@ -63,3 +63,65 @@ and keep 10 threads. In the whole detailed route of the third pass (commit
 below the 47.6 GB of the second pass but not under 40 GB. Other jobs on the
 machine pushed up to 11 GB into swap meanwhile. Eight threads would bring
 one batch to about 34 GB, and that is the next change to try.
+
+Fourth pass: thread count and page decay
+----------------------------------------
+
+Two more changes were tried in the fourth pass (``route-fourth.rst``), each
+on the whole detailed route of its global-route database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Threads
+     - jemalloc decay
+     - Iteration 0
+     - Router's peak
+   * - fourth pass, commit 151dc9f (stopped in iteration 3 when its machine
+       was replaced)
+     - 8
+     - default (10 s)
+     - 28 min 28 s, 48,788 violations
+     - 45.08 GB in iteration 0, 45.7 GB in iteration 1
+   * - fourth pass, commit f6807c0, on a later machine of the same kind
+     - 10
+     - 0 (``MALLOC_CONF=dirty_decay_ms:0,muzzy_decay_ms:0``)
+     - 40 min 26 s, 48,788 violations
+     - 45.40 GB in iteration 0, 46.05 GB in iteration 1
+
+Neither lowered the peak. With decay 0 the memory that the router's own
+progress lines report rises and falls within the iteration (16.9, 29.4,
+10.6, 25.3, 37.2, 20.9, 37.0, 13.0, 31.8 and 3.0 GB at each tenth of
+iteration 0), and the resident size sampled every 30 s ran up to 44.2 GB
+just before each fall. So freed pages are returned, and what reaches the
+peak is memory that is live at once.
+
+Cause
+-----
+
+In the router's source (``FlexDR::optimizationFlow``,
+``processWorkersBatch`` and ``endWorkersBatch``, read in a public copy of
+OpenROAD that may differ from the installed build), each iteration cuts the
+die into workers of a fixed number of GCells and sorts them into
+checkerboard batches. Every worker of a batch runs, and keeps its result,
+until the whole batch has run; only then are the results written back and
+the workers freed. The thread count sets how many workers run at once, not
+how many are alive, so the peak follows the number of workers in a batch,
+that is the die's area at this GCell size. This was read, not traced in the
+router. It agrees with the figures: the same peak on 8 and 10 threads, and
+a fall after each batch.
+
+The batch size is not an option of ``detailed_route`` in the installed
+build (its help lists none). The peak stays at about 46 GB for this die,
+under the machine's 48 GiB, with as little as 1.8 GB of it left available
+at one 30 s sample. A swap file of 24 GB was switched on as a guard during
+this run and held nothing (0 GB used at every sample), so the route did not
+depend on it; the build itself makes none. Nothing else can run beside the
+route at this size. Three well-founded
+changes (jemalloc, fewer threads, no decay) did not bring the peak under
+40 GB, so that target stays open with this cause. The route keeps
+10 threads and decay 0. Iteration 0 took 40 min against 28 min before, but
+this machine also ran the global route's single-threaded repair in 67 min
+against 39 min on the same database, so what decay 0 costs in time was not
+measured apart from the machine.
