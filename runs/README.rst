@@ -120,5 +120,13 @@ clock tree the clocks are ideal, so hold figures there are not final.
      - 0
      - 827 after iteration 0
      - not recorded
+   * - `Fourth routed pass <route-fourth.rst>`_
+     - GDS without the ECO stage; part of sign-off
+     - +5.7 on global route after repair; see record
+     - 0.0 on global route
+     - +11.7 on global route
+     - 0
+     - 0 router markers
+     - 31,300
 
 Cell area includes the 12,229 um2 of macros.

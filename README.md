@@ -10,37 +10,40 @@ macros.
 
 ![Routed layout](runs/images/routed.png)
 
-The picture shows the routed block of the third pass (commit 6d30ff9,
-`runs/route-third.rst`), drawn by `make image` with the standard cells in
-grey, the macros, the block pins and the translucent M8 and M9 supply mesh,
-and without signal wires or the lower supply straps: the free-stack macros
-at the north edge, the record banks across the middle, the register files
-along the south edge and the tracker's two 64x28 macros in the north-west
-corner.
+The picture shows the final layout of the fourth pass (commit f6807c0,
+`runs/route-fourth.rst`), drawn by `make image` with the standard cells in
+grey, the macros, the block pins and the translucent M8 and M9 supply mesh
+(grid C11, 2 um straps at 6 um per rail), and without signal wires or the
+lower supply straps: the free-stack macros at the north edge, the record
+banks across the middle, the register files along the south edge and the
+tracker's two 64x28 macros in the north-west corner.
 
-The design is **not signed off**. The third pass was built from commit
-6d30ff9 through detailed route with 0 markers. Its ECO stage stopped in the
-detailed route (DRT-1231 on a pin that the repair had not touched), so fill
-and GDS were made without it (`make ECO=0`), with the final stage's net
-renaming of commit 20a66bb. No whole sign-off run was made on this pass:
-sign-off's layout, timing, electrical, clock, power and drop checks ran on
-its final database (`signoff run --only`), beside the project's own checks.
-The last whole run is that of the second pass (commit 3fc9497,
-`runs/route-second.rst`). Commits after 6d30ff9 change the RTL of the
-ranking network (`runs/rank-registers.rst`, which passes the rtl check on
-the synthesized netlist), the supply grid (`runs/ir-grid.rst`, which passes
-the drop check on a rebuilt grid) and the ECO stage, and have not been built.
+The design is **not signed off**. The fourth pass (`runs/route-fourth.rst`)
+was built from an empty build folder from commit f6807c0, RTL of commit
+8be1e9e, with the ranking registers of that commit, supply grid C11, the
+clock-leaf fix and without the ECO stage (`ECO=0`, now the default).
+It routed with 0 markers, and
+its project checks pass (outline and utilization, hold-buffer and SLVT
+shares, scan chains and scan flush, four-state reset on the final netlist)
+except the clock report, whose skew at SS is 84.3 ps against 80 ps.
+Sign-off's structure, placement, equivalence and grid checks pass on its
+final database (`signoff run --only`); its timing, drop, routing and rtl
+checks had not finished when this was written (`signoff/pending`).
+The last whole sign-off run is that of the second pass (commit 3fc9497,
+`runs/route-second.rst`); no whole run has been made on the fourth pass.
 
 ## Targets and results
 
 Testbench figures are from commit 83ef62e (Verilator, twelve runs); the
 whole sign-off run repeated them on commit 3fc9497, and commits 21b694b and
-8be1e9e repeated them with their RTL changes. Flow figures marked third pass
-are from commit 6d30ff9 (`runs/route-third.rst`); sign-off figures are from
-the second routed pass (commit 3fc9497, `runs/route-second.rst`), since the
-third pass's sign-off checks had not finished. Timing is at SS with the
-locked uncertainties and 5% derates. Figures from the fakeram views, which are typical only, are
-estimates.
+8be1e9e repeated them with their RTL changes, and the CI run of commit
+d55a262 passed the bench, coverage and mutant checks again. Figures marked
+fourth pass are from commit f6807c0 (`runs/route-fourth.rst`), from the
+project's own checks and from `signoff run --only` on its final database
+(no whole run); figures marked whole run are from the second routed pass
+(commit 3fc9497, `runs/route-second.rst`). Timing is at SS with the locked
+uncertainties and 5% derates. Figures from the fakeram views, which are
+typical only, are estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -50,26 +53,47 @@ estimates.
 | Retire to free-list push | at most 7 cycles | 6 | testbench `test=workload` |
 | Coverage | 90% of lines and branches | 99.4% of lines, 98.8% of branches | `signoff --only coverage` |
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | `signoff --only mutants` |
-| Cells | about 50,000 (estimate) | 116,645 logic cells and 16,029 flops at `MACROTILES` 32, 2.3 times the estimate (by unit in the specification, Size) | third pass, `make unit-size` |
-| Final netlist against RTL | match | **miss** on the second pass (2,358 of 15,125 registers, 4 outputs, 151 macro inputs differ); on the synthesized netlist of commit 8be1e9e the check passes, not yet laid out | `runs/rtl-trace.rst`, `runs/rank-registers.rst` |
+| Cells | about 50,000 (estimate) | 117,098 logic cells and 16,029 flops at `MACROTILES` 32, 2.3 times the estimate (by unit below) | fourth pass, synthesis |
+| Final netlist against RTL | match | **miss** on the second pass (2,358 of 15,125 registers, 4 outputs, 151 macro inputs differ); passes on the synthesized netlist of commit 8be1e9e; on the fourth pass's final netlist equivalence to the synthesized netlist passes and the rtl check had not finished | `runs/rank-registers.rst`, fourth pass |
 | Gate simulation | every run | 24 of 24 (synthesized and final netlists) | whole sign-off run |
-| Setup | 0 | **miss**: -12.5 ps at SS in `func`, 11 endpoints, 78.8 ps in all (`init_done` into the tracker's per-entry update registers) | `runs/route-second.rst` |
-| Hold, 8 ps uncertainty | 0 | **miss**: -0.9 ps at FF on one 64x28 macro write enable | `runs/route-second.rst` |
-| Slew and capacitance | 0.32 ns, Liberty capacitance | **miss**: 14 pins over 0.32 ns at SS (worst 0.345 ns); capacitance passes | `runs/route-second.rst` |
+| Setup | 0 | **miss** at the last whole run: -12.5 ps at SS in `func`, 11 endpoints (`init_done` into the tracker's update registers, since replaced by a local copy); fourth pass +5.7 ps on global route after repair, `func` not yet timed by sign-off; `shift` at SS +915.5 ps | `runs/route-second.rst`, fourth pass |
+| Hold, 8 ps uncertainty | 0 | **miss** at the last whole run: -0.9 ps at FF on one 64x28 macro write enable; fourth pass +11.7 ps on global route, `shift` at SS +37.2 ps at sign-off | `runs/route-second.rst`, fourth pass |
+| Slew and capacitance | 0.32 ns, Liberty capacitance | **miss**: fourth pass, `shift` at SS, 20 pins over 0.32 ns (worst 0.353 ns, a BUFx2 driving 9 loads over 78 um); capacitance passes | fourth pass, sign-off timing |
 | Clock-pin slew | 60 ps at TT | **miss**: 128.5 ps on 17 of 16,032 register clock pins | `runs/route-second.rst` |
-| Clock insertion delay | at most 350 ps to every sink | 301.8 ps at SS and 224.4 ps at FF, flops; macros at most 301.5 ps at SS | third pass, `runs/clock-report.txt` |
-| Clock skew | at most 80 ps | **miss**: 86.0 ps at SS; 75.7 ps at FF | third pass, `runs/clock-report.txt` |
-| Hold buffers | under 10% of cell area | 4,028 cells, 2.22% | third pass, `make check-cells` |
-| SLVT cells | at most 32% | 0.69% | third pass, `make check-cells` |
-| Outline and utilization | 1.4:1 at 52%, die at most 64,000 um2 | 291.8 x 208.4 um core (1.400:1), 51.1%, die 63,006 um2 | third pass, `make check-outline` |
-| Global-route overflow | 0 | 0 (26.3% of the M2 to M7 tracks) | third pass |
-| Routing | no marker | 0 router markers on the third pass (one M4 marker on the second); sign-off's routing check not yet run on it | third pass |
+| Clock insertion delay | at most 350 ps to every sink | 326.3 ps at SS and 245.6 ps at FF, flops; macros at most 309.2 ps at SS | fourth pass, `runs/clock-report.txt` |
+| Clock skew | at most 80 ps | **miss**: 84.3 ps at SS; 75.8 ps at FF | fourth pass, `runs/clock-report.txt` |
+| Hold buffers | under 10% of cell area | 4,637 cells, 2.52% | fourth pass, `make check-cells` |
+| SLVT cells | at most 32% | 0.69% | fourth pass, `make check-cells` |
+| Outline and utilization | 1.4:1 at 52%, die at most 64,000 um2 | 292.57 x 208.98 um core (1.400:1), 51.2%, die 63,327 um2 | fourth pass, `make check-outline` |
+| Global-route overflow | 0 | 0 (27.1% of the M2 to M7 tracks) | fourth pass |
+| Routing | no marker | 0 router markers on the fourth pass (one M4 marker on the second); sign-off's routing check not finished on it | fourth pass |
 | DRC and LVS | no error beyond a stock block's | both pass | whole sign-off run |
 | Antennas | no violation | not applicable: the kit's LEFs carry no antenna rules, so the flow runs no antenna repair and sign-off's antenna check has nothing to judge | whole sign-off run |
 | Power | measured on the workload | 121.3 mW at TT | whole sign-off run |
-| Static IR drop | at most 3% per rail | **miss** on the second pass (7.96% on VDD, 9.48% on VSS); the grid of commit 355b021 reads 1.80% and 2.85% rebuilt on that database, not yet built | `runs/ir-grid.rst` |
-| Scan chains | 16 | 16, with 1,064 or 1,065 `clk` registers on chains 0 to 14 and 62 `cfg_clk` registers on chain 15 | `make check-cells`, `make scan-flush` |
-| Four-state reset | no unknown control output after reset | none on the synthesized and final netlists (third pass final netlist too) | `make reset-sim`, `make reset-sim-final` |
+| Static IR drop | at most 3% per rail | **miss** on the second pass (7.96% on VDD, 9.48% on VSS); grid C11 (commit 355b021) read 1.80% and 2.85% rebuilt on that database; built in the fourth pass, whose drop check had not finished | `runs/ir-grid.rst` |
+| Scan chains | 16 | 16, with 1,063 or 1,064 `clk` registers on chains 0 to 14 and 62 `cfg_clk` registers on chain 15 | fourth pass, `make check-cells` |
+| Four-state reset | no unknown control output after reset | none on the fourth pass's final netlist (430 `clk` and 51 `cfg_clk` cycles); scan flush of its 16 chains passes | fourth pass, `make reset-sim-final`, `make scan-flush` |
+
+## Size by unit
+
+From `make unit-size` on the fourth pass's synthesis (each unit kept as its
+own module; logic cells leave out buffers, ties and macros). The flat netlist
+has 117,098 logic cells and 16,029 flip-flops; the units sum 1.7% and 1.1%
+above it, since constants do not cross a kept boundary. The specification
+(Size) gives the whole table.
+
+| Unit | Instances | Logic cells | Share | Flip-flops | Macros |
+|---|---|---|---|---|---|
+| Record banks | 8 | 49,851 | 41.9% | 8,119 | 8 |
+| Macrotile tracker | 1 | 32,512 | 27.3% | 3,837 | 2 |
+| Ranking | 1 | 15,189 | 12.8% | 1,424 | 0 |
+| Free stacks | 2 | 9,823 | 8.3% | 1,120 | 4 |
+| Tile dispatcher | 1 | 3,002 | 2.5% | 548 | 8 |
+| Retire admission | 1 | 2,833 | 2.4% | 312 | 0 |
+| Update crossbar | 1 | 2,236 | 1.9% | 118 | 0 |
+| Register port and bridge | 1 each | 1,892 | 1.6% | 377 | 0 |
+| Tiler port | 1 | 1,672 | 1.4% | 345 | 0 |
+| Top level | 1 | 22 | 0.0% | 6 | 0 |
 
 ## Closed and open
 
@@ -90,20 +114,26 @@ d623895 is the first, and 21b694b (the tracker's local init_done) and 8be1e9e (t
 
 Open (each sign-off miss has its row in `signoff/pending`):
 
-- A whole `make signoff` of the current commit. The third pass ran only part
-  of sign-off, and the RTL of the ranking network and the supply grid have
-  changed since.
-- `rtl`: passes on the synthesized netlist of commit 8be1e9e, not yet on a
-  layout.
-- IR drop: the grid of commit 355b021 passes on a rebuilt grid, not yet
-  built, and its DRC is not yet checked.
-- Setup, hold and slew: the ECO stage stopped in its detailed route on the
-  third pass (DRT-1231), so no post-route repair has reached a final
-  database. Global route of the third pass read -13.8 ps.
-- Clock skew: 86.0 ps at SS on the third pass; the earliest sinks (215.8 ps)
-  are not yet traced.
-- Detailed routing peaked at 42.7 GB on 10 threads with jemalloc
-  (`runs/route-memory.rst`), below the 47.6 GB before but not under 40 GB.
+- A whole `make signoff` of the current commit. The fourth pass ran the
+  project's checks and part of sign-off; its timing, drop, routing, rtl,
+  DRC and LVS checks are still to run on it.
+- `rtl`: passes on the synthesized netlist of commit 8be1e9e; on the fourth
+  pass's final netlist equivalence passes, the rtl check itself not yet.
+- IR drop: grid C11 passes on a rebuilt grid and is built in the fourth
+  pass; the drop check on that layout has not finished.
+- Setup, hold and slew: the ECO stage is left out of the default build,
+  since its detailed route sweeps the whole block (`runs/eco-route.rst`),
+  so no post-route repair reaches the final database. The fourth pass reads
+  20 slew misses at SS (worst 0.353 ns); its `func` timing is not yet read.
+- Clock skew: 84.3 ps at SS on the fourth pass. Hanging the registers of
+  inner branches on leaves raised the earliest sink by 26 ps, but the latest
+  rose by 24.5 ps; the latest sinks are not yet traced.
+- Detailed routing peaks at about 46 GB on this die whatever the thread
+  count or the allocator's page decay: the router keeps each batch of
+  workers until the batch ends (`runs/route-memory.rst`). It fits the
+  machine's 48 GiB with nothing else running, but not the 40 GB target.
+- The hand-off views have not been built from the fourth pass.
+- `make checks-bad` was last run on the routed database of the second pass.
 - `make model` takes 130 s and about 255 s for its two models, close to the
   five-minute limit on a busy machine.
 
@@ -115,7 +145,8 @@ You need the tools installed on the ASAP7 machine (Yosys with `read_slang`,
 OpenROAD, Verilator, Icarus Verilog, KLayout), the Debian package
 `libjemalloc2` for detailed routing, and the `signoff` command, which is the
 project's sign-off and must be on the `PATH`. Detailed routing runs on 10
-threads and peaks at about 43 GB (`runs/route-memory.rst`).
+threads, takes over two hours and peaks at about 46 GB, so run nothing else
+beside it on a 48 GiB machine (`runs/route-memory.rst`).
 
 | Command | What it does |
 |---|---|
