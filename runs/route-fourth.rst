@@ -108,3 +108,36 @@ insertion limit. The 64x28 macros arrive 34.5 ps after the flops' mean and
 the 256x128 macros 27.7 ps after. Which registers are now the latest was
 not traced before this record was written; ``runs/clock-report.txt`` holds
 the report at SS and FF.
+
+Sign-off checks
+---------------
+
+Sign-off was started on the final database with ``signoff run --only
+placement,macros,grid,routing,power,ir,corners,parasitics,slack,clocks,electrical,rtl,equiv,structure
+-j 11`` in an output folder of its own, beside the project's checks, at
+04:32. By the time this record was written:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - structure
+     - pass (7 of 7 items, 95 s)
+   * - placement
+     - pass (4 of 4 items, 196 s)
+   * - equiv
+     - pass (6 of 6 items, 223 s; compared with ``scan_en`` at 0)
+   * - grid
+     - pass (7 of 7 items, 939 s)
+   * - timing, ``shift`` at SS (reports read before the check ended)
+     - setup +915.5 ps, hold +37.2 ps; 20 pins over the 0.32 ns slew
+       limit, worst ``_129965_/A1`` at 0.353 ns; capacitance met
+   * - the others
+     - not finished
+
+The worst slews lie on net ``_068798_``, which a ``BUFx2`` drives to 9
+loads over 78 x 12 um; the global route's repair did not buffer it on its
+estimates, and the ECO stage, which repairs on extracted parasitics, is
+left out of this pass. The ``func`` mode had not been timed, so this pass
+gives no setup or hold figure at sign-off in that mode.
