@@ -130,6 +130,13 @@ placement,macros,grid,routing,power,ir,corners,parasitics,slack,clocks,electrica
      - pass (6 of 6 items, 223 s; compared with ``scan_en`` at 0)
    * - grid
      - pass (7 of 7 items, 939 s)
+   * - rtl
+     - the check's own items pass (7 of 8); the eighth failed only because
+       ``signoff/pending`` still held a row for it (``nothing fails under
+       the pending row pmm:rtl: remove the row``), and the row is removed.
+       891 of 51,056 compare points (the ``err_tiles`` counts among them)
+       rest on 20,000 random cycles rather than a proof; ``scan_en`` held
+       at 0; 2,039 s
    * - timing, ``shift`` at SS (reports read before the check ended)
      - setup +915.5 ps, hold +37.2 ps; 20 pins over the 0.32 ns slew
        limit, worst ``_129965_/A1`` at 0.353 ns; capacitance met
