@@ -121,12 +121,21 @@ clock tree the clocks are ideal, so hold figures there are not final.
      - 827 after iteration 0
      - not recorded
    * - `Fourth routed pass <route-fourth.rst>`_
-     - GDS without the ECO stage; part of sign-off
-     - +5.7 on global route after repair; see record
-     - 0.0 on global route
-     - +11.7 on global route
+     - GDS without the ECO stage; whole sign-off run, stopped in the
+       routing check
+     - -13.5 at sign-off (+5.7 on global route after repair)
+     - -174.5 at sign-off
+     - met at every corner at sign-off (+11.7 on global route)
      - 0
-     - 0 router markers
+     - 0 router markers; DRC passes; routing check unfinished
      - 31,300
+   * - `Fifth pass, global route <route-fifth.rst>`_
+     - global route; detailed route running
+     - -4.8 on global route after repair
+     - -18.1 on global route
+     - +9.1 on global route
+     - 0
+     - not routed yet
+     - 31,385
 
 Cell area includes the 12,229 um2 of macros.

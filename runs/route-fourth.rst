@@ -105,46 +105,85 @@ The earliest register moved up by 26 ps, as the leaf fix meant, but the
 latest moved up by 24.5 ps too (301.8 to 326.3 ps at SS), so the spread
 fell only from 86.0 to 84.3 ps. Every sink class stays under the 350 ps
 insertion limit. The 64x28 macros arrive 34.5 ps after the flops' mean and
-the 256x128 macros 27.7 ps after. Which registers are now the latest was
-not traced before this record was written; ``runs/clock-report.txt`` holds
-the report at SS and FF.
+the 256x128 macros 27.7 ps after. The latest registers are traced at the
+end of this record, and ``runs/clock-report.txt`` holds the report at SS
+and FF.
 
 Sign-off checks
 ---------------
 
-Sign-off was started on the final database with ``signoff run --only
-placement,macros,grid,routing,power,ir,corners,parasitics,slack,clocks,electrical,rtl,equiv,structure
--j 11`` in an output folder of its own, beside the project's checks, at
-04:32. By the time this record was written:
+A first ``signoff run --only`` in an output folder of its own was stopped
+when the session ended, with structure, placement, equivalence, grid and
+rtl passed. The whole run was then made by ``make signoff
+SIGNOFF_ARGS="--record -j 12"`` on the same final database (at commit
+608f8d2, whose flow inputs equal f6807c0's, so no stage was rebuilt),
+from 06:22. It was stopped at 08:52, while the routing check was still
+running, to free the memory that the fifth pass's detailed route needs, so
+it wrote no verdict, no ``report.json`` and no row in ``runs/signoff.csv``.
+These are the lines it had printed:
 
-.. list-table::
-   :header-rows: 1
+.. code-block:: text
 
-   * - Check
-     - Result
-   * - structure
-     - pass (7 of 7 items, 95 s)
-   * - placement
-     - pass (4 of 4 items, 196 s)
-   * - equiv
-     - pass (6 of 6 items, 223 s; compared with ``scan_en`` at 0)
-   * - grid
-     - pass (7 of 7 items, 939 s)
-   * - rtl
-     - the check's own items pass (7 of 8); the eighth failed only because
-       ``signoff/pending`` still held a row for it (``nothing fails under
-       the pending row pmm:rtl: remove the row``), and the row is removed.
-       891 of 51,056 compare points (the ``err_tiles`` counts among them)
-       rest on 20,000 random cycles rather than a proof; ``scan_en`` held
-       at 0; 2,039 s
-   * - timing, ``shift`` at SS (reports read before the check ended)
-     - setup +915.5 ps, hold +37.2 ps; 20 pins over the 0.32 ns slew
-       limit, worst ``_129965_/A1`` at 0.353 ns; capacitance met
-   * - the others
-     - not finished
+   PASS  gatesim      24 of 24 items passed, 946 s
+   PASS  lvs          7 of 7 items passed, 1241 s
+   PASS  drc          3 of 3 items passed, 1972 s
+   PASS  rtl          7 of 7 items passed, 2815 s
+   OPEN  electrical   11 of 13 items passed, 5204 s
+           fail slew/func/SS: 23 pins over; worst _129965_/A1 0.3526 ns (at most 0.32)
+           fail slew/shift/SS: 23 pins over; worst _129965_/A1 0.3526 ns (at most 0.32)
+   OPEN  slack        35 of 36 items passed, 5213 s
+           fail setup/func/SS: -0.013508 ns (at least 0), g_bank[3].bank.s2_forward[3]$_SDFF_PP0_/QN
+           to g_bank[3].bank.buffer_data[3][9]$_DFFE_PP_/D; 25 of 33565 endpoints miss, by 0.1745 ns in all
+   PASS  grid         7 of 7 items passed, 6421 s
+   FAIL  clocks       16 of 17 items passed, 7293 s
+           fail pending/*: nothing fails under the pending row pmm:clocks: remove the row
+   PASS  power        4 of 4 items passed, 7685 s
+   FAIL  ir           2 of 3 items passed, 8677 s
+           fail pending/*: nothing fails under the pending row pmm:ir: remove the row
+   PASS  macros       19 of 19 items passed, 8678 s
 
-The worst slews lie on net ``_068798_``, which a ``BUFx2`` drives to 9
-loads over 78 x 12 um; the global route's repair did not buffer it on its
-estimates, and the ECO stage, which repairs on extracted parasitics, is
-left out of this pass. The ``func`` mode had not been timed, so this pass
-gives no setup or hold figure at sign-off in that mode.
+Lock, design, size, bench, structure, coverage, equivalence, mutants,
+parasitics, placement, corners, crossings, exceptions, constrained and sdc
+passed as well. The clocks and ir checks failed only on their stale
+pending rows, which are removed: the clock-pin slew at TT, which missed
+on the second pass, now passes, and the static drop on grid C11 is 1.72%
+on VDD and 2.87% on VSS (``ir/VDD.log``, ``ir/VSS.log``) against 3%.
+The power check passed, and its instance table sums to 99.7 mW at TT, the
+macros' Liberty power included. The own checks that ran beside it
+(scan flush, both reset simulations, outline, cells) passed, the clock
+report failed as before, and ``make views`` built the hand-off views.
+
+The setup misses all start at one register. The forward select
+``s2_forward[3]`` of record bank 3 reaches the 64 bits of the merge word
+through four ``BUFx2`` stages of ten loads each (263 ps), and its clock
+arrives at 280.0 ps while the capturing ``buffer_data`` registers get
+theirs at 238.1 ps, on another branch of the tree.
+
+Every pin over 300 ps of slew lies on one of 15 nets of 86 to 190 um,
+driven by ``BUFx2``, x1 gates and flops. Six are ``BUFx2`` nets near the
+south edge, and on the saved global route they already read 277 to 345
+ps (net ``_068798_``: 345.0 ps on the global route, 349.7 ps extracted),
+although the repair at global route had ended with no slew miss. The
+incremental route that follows the repairs left them longer than the
+repair had seen them. The other pins read 228 to 273 ps on the global
+route and up to 1.32 times that when extracted (``_202280_/B``, 227.8 ps
+against 301.8 ps).
+
+The routing check reads the layout in strips with two tile settings. With
+the setting of 17 its six strips reported 279 markers, and with 21.3 its
+first two strips 8 and 31, when it was stopped. They are end-of-line
+keep-out (207), metal spacing (50), end-of-line spacing (23), corner
+spacing (19) and minimum width (19), 194 of them on M2 and 84 on M3. The
+detailed router had ended with none, and whether the check keeps any of
+them was not seen. The routing row stays open.
+
+The latest clock sinks were traced on parasitics extracted from the final
+database. The six latest leaves, 315.6 to 325.3 ps on average, all hang
+on ``clknet_6_52``, whose driver stands east of the 256x128 macro
+``stack1.g_bank[0]`` while the six leaves stand west of it. The global
+route took the net down the channel, under the macro's south edge on M4
+and up again, 138 um of wire where a tree straight across the macro
+needs about 70, and the leaves' inputs arrive 45 to 51 ps after the driver's output
+against 14 ps on the estimate. The macros obstruct M1 to M4 only. The next
+sinks are the macros' own clock pins and the leaves near the north edge,
+up to 309.2 ps. Without the six leaves the skew would be 67 ps.

@@ -20,31 +20,31 @@ tracker's two 64x28 macros in the north-west corner.
 
 The design is **not signed off**. The fourth pass (`runs/route-fourth.rst`)
 was built from an empty build folder from commit f6807c0, RTL of commit
-8be1e9e, with the ranking registers of that commit, supply grid C11, the
-clock-leaf fix and without the ECO stage (`ECO=0`, now the default).
-It routed with 0 markers, and
-its project checks pass (outline and utilization, hold-buffer and SLVT
-shares, scan chains and scan flush, four-state reset on the final netlist)
-except the clock report, whose skew at SS is 84.3 ps against 80 ps.
-Sign-off's structure, placement, equivalence, grid and rtl checks pass on
-its final database (`signoff run --only`), so the final netlist now
-matches the RTL; its timing, drop and routing checks had not finished when
-this was written (`signoff/pending`).
-The last whole sign-off run is that of the second pass (commit 3fc9497,
-`runs/route-second.rst`); no whole run has been made on the fourth pass.
+8be1e9e, with supply grid C11 and without the ECO stage (`ECO=0`, the
+default). It routed with 0 router markers, and `make signoff` ran the whole
+sign-off on its final database beside the project's checks. That run was
+stopped in its last check (routing) to free memory for the next detailed
+route, so it gave no verdict. Every other check passed or failed only on a
+stale pending row, except setup (-13.5 ps at SS on 25 endpoints of one
+record bank) and slew (23 pins at SS, worst 0.353 ns). Of the project's
+checks, only the clock report misses (skew 84.3 ps at SS against 80 ps).
+
+Commit 029a59b carries the fixes for the clock and slew misses (inner
+clock nets on M5 to M7, slew repaired again after the last incremental
+global route). Its global route reads 71.1 ps of skew on estimated
+parasitics, where the fourth pass read 79.9 ps on the same estimate, and
+-4.8 ps of setup (`runs/route-fifth.rst`); its detailed route is the fifth
+pass.
 
 ## Targets and results
 
 Testbench figures are from commit 83ef62e (Verilator, twelve runs); the
-whole sign-off run repeated them on commit 3fc9497, and commits 21b694b and
-8be1e9e repeated them with their RTL changes, and the CI run of commit
-d55a262 passed the bench, coverage and mutant checks again. Figures marked
-fourth pass are from commit f6807c0 (`runs/route-fourth.rst`), from the
-project's own checks and from `signoff run --only` on its final database
-(no whole run); figures marked whole run are from the second routed pass
-(commit 3fc9497, `runs/route-second.rst`). Timing is at SS with the locked
-uncertainties and 5% derates. Figures from the fakeram views, which are
-typical only, are estimates.
+whole sign-off run of the fourth pass repeated them on commit 608f8d2, whose
+RTL is that of 8be1e9e. Figures marked fourth pass are from that pass
+(commit f6807c0, `runs/route-fourth.rst`): from the whole sign-off run on
+its final database, stopped in the routing check, and from the project's
+own checks. Timing is at SS with the locked uncertainties and 5% derates.
+Figures from the fakeram views, which are typical only, are estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -55,23 +55,23 @@ typical only, are estimates.
 | Coverage | 90% of lines and branches | 99.4% of lines, 98.8% of branches | `signoff --only coverage` |
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | `signoff --only mutants` |
 | Cells | about 50,000 (estimate) | 117,098 logic cells and 16,029 flops at `MACROTILES` 32, 2.3 times the estimate (by unit below) | fourth pass, synthesis |
-| Final netlist against RTL | match | passes on the fourth pass's final netlist (its only failed item was the pending row, now removed): 50,165 of 51,056 compare points by proof, 891 (the `err_tiles` counts among them) over 20,000 random cycles, with `scan_en` at 0; it missed on the second pass | fourth pass, `signoff run --only rtl` |
-| Gate simulation | every run | 24 of 24 (synthesized and final netlists) | whole sign-off run |
-| Setup | 0 | **miss** at the last whole run: -12.5 ps at SS in `func`, 11 endpoints (`init_done` into the tracker's update registers, since replaced by a local copy); fourth pass +5.7 ps on global route after repair, `func` not yet timed by sign-off; `shift` at SS +915.5 ps | `runs/route-second.rst`, fourth pass |
-| Hold, 8 ps uncertainty | 0 | **miss** at the last whole run: -0.9 ps at FF on one 64x28 macro write enable; fourth pass +11.7 ps on global route, `shift` at SS +37.2 ps at sign-off | `runs/route-second.rst`, fourth pass |
-| Slew and capacitance | 0.32 ns, Liberty capacitance | **miss**: fourth pass, `shift` at SS, 20 pins over 0.32 ns (worst 0.353 ns, a BUFx2 driving 9 loads over 78 um); capacitance passes | fourth pass, sign-off timing |
-| Clock-pin slew | 60 ps at TT | **miss**: 128.5 ps on 17 of 16,032 register clock pins | `runs/route-second.rst` |
+| Final netlist against RTL | match | passes: 50,165 of 51,056 compare points by proof, 891 (the `err_tiles` counts among them) over 20,000 random cycles, with `scan_en` at 0 | fourth pass, sign-off `rtl` |
+| Gate simulation | every run | 24 of 24 (synthesized and final netlists) | fourth pass, sign-off `gatesim` |
+| Setup | 0 | **miss**: -13.5 ps at SS in `func` on 25 endpoints, all from `g_bank[3].bank.s2_forward[3]` (TNS -174.5 ps); met at FF and TT and in `shift` | fourth pass, sign-off `slack` |
+| Hold, 8 ps uncertainty | 0 | met at SS, FF and TT in both modes; worst +2.8 ps at FF | fourth pass, sign-off `slack` |
+| Slew and capacitance | 0.32 ns, Liberty capacitance | **miss**: 23 pins over 0.32 ns at SS in both modes (worst 0.353 ns at `_129965_/A1`); capacitance met | fourth pass, sign-off `electrical` |
+| Clock-pin slew | 60 ps at TT | met | fourth pass, sign-off `clocks` |
 | Clock insertion delay | at most 350 ps to every sink | 326.3 ps at SS and 245.6 ps at FF, flops; macros at most 309.2 ps at SS | fourth pass, `runs/clock-report.txt` |
 | Clock skew | at most 80 ps | **miss**: 84.3 ps at SS; 75.8 ps at FF | fourth pass, `runs/clock-report.txt` |
 | Hold buffers | under 10% of cell area | 4,637 cells, 2.52% | fourth pass, `make check-cells` |
 | SLVT cells | at most 32% | 0.69% | fourth pass, `make check-cells` |
 | Outline and utilization | 1.4:1 at 52%, die at most 64,000 um2 | 292.57 x 208.98 um core (1.400:1), 51.2%, die 63,327 um2 | fourth pass, `make check-outline` |
 | Global-route overflow | 0 | 0 (27.1% of the M2 to M7 tracks) | fourth pass |
-| Routing | no marker | 0 router markers on the fourth pass (one M4 marker on the second); sign-off's routing check not finished on it | fourth pass |
-| DRC and LVS | no error beyond a stock block's | both pass | whole sign-off run |
-| Antennas | no violation | not applicable: the kit's LEFs carry no antenna rules, so the flow runs no antenna repair and sign-off's antenna check has nothing to judge | whole sign-off run |
-| Power | measured on the workload | 121.3 mW at TT | whole sign-off run |
-| Static IR drop | at most 3% per rail | **miss** on the second pass (7.96% on VDD, 9.48% on VSS); grid C11 (commit 355b021) read 1.80% and 2.85% rebuilt on that database; built in the fourth pass, whose drop check had not finished | `runs/ir-grid.rst` |
+| Routing | no marker | 0 router markers; sign-off's routing check was stopped unfinished, with 279 markers reported in its first tiling and 39 in two strips of its second | fourth pass |
+| DRC and LVS | no error beyond a stock block's | both pass | fourth pass, sign-off `drc`, `lvs` |
+| Antennas | no violation | not applicable: the kit's LEFs carry no antenna rules, so the flow runs no antenna repair and sign-off's antenna check has nothing to judge | fourth pass |
+| Power | measured on the workload | the power check passes; its instance table sums to 99.7 mW at TT, macros included (121.3 mW in the second pass's report) | fourth pass, sign-off `power` |
+| Static IR drop | at most 3% per rail | 1.72% on VDD, 2.87% on VSS (grid C11) | fourth pass, sign-off `ir` |
 | Scan chains | 16 | 16, with 1,063 or 1,064 `clk` registers on chains 0 to 14 and 62 `cfg_clk` registers on chain 15 | fourth pass, `make check-cells` |
 | Four-state reset | no unknown control output after reset | none on the fourth pass's final netlist (430 `clk` and 51 `cfg_clk` cycles); scan flush of its 16 chains passes | fourth pass, `make reset-sim-final`, `make scan-flush` |
 
@@ -101,37 +101,45 @@ above it, since constants do not cross a kept boundary. The specification
 Closed: the specification (`doc/`), the reference model and both Murphi
 models, the RTL of every unit at full size, the testbench (twelve runs, all
 passing, with coverage and mutants over their bars), constraints for both
-modes, the flow to the GDS, one `make signoff` from a clean checkout
-through a whole sign-off run with `--record` (`runs/signoff.csv`), and the
+modes, the flow to the GDS, the final netlist's match with the RTL, hold,
+clock-pin slew and static IR drop (all on the fourth pass), and the
 project's own checks (scan flush, four-state reset simulation, outline and
 utilization, clock report per sink class, hold-buffer and SLVT shares, scan
 chains), each seen to fail on its bad input from `tests/cases/` (`make
-checks-bad`, last run on the routed database of the second pass). The hand-off views (`make views`) were built from the routed
-database of the second pass.
+checks-bad`, last run on the routed database of the second pass). The
+hand-off views were built by `make views` from the fourth pass's final
+database and read back once as a top would read them (`runs/views.rst`).
 
 The RTL is frozen at commit f600b4a. A later RTL change gives its reason
 (a report, a review finding or a failing test) in its commit message; commit
-d623895 is the first, and 21b694b (the tracker's local init_done) and 8be1e9e (the ranking registers) follow.
+d623895 is the first, and 21b694b (the tracker's local init_done) and
+8be1e9e (the ranking registers) follow.
 
-Open (each sign-off miss has its row in `signoff/pending`):
+Open (each miss has its row in `signoff/pending`):
 
-- A whole `make signoff` of the current commit. The fourth pass ran the
-  project's checks and part of sign-off; its timing, drop, routing, DRC
-  and LVS checks are still to run on it.
-- IR drop: grid C11 passes on a rebuilt grid and is built in the fourth
-  pass; the drop check on that layout has not finished.
-- Setup, hold and slew: the ECO stage is left out of the default build,
-  since its detailed route sweeps the whole block (`runs/eco-route.rst`),
-  so no post-route repair reaches the final database. The fourth pass reads
-  20 slew misses at SS (worst 0.353 ns); its `func` timing is not yet read.
-- Clock skew: 84.3 ps at SS on the fourth pass. Hanging the registers of
-  inner branches on leaves raised the earliest sink by 26 ps, but the latest
-  rose by 24.5 ps; the latest sinks are not yet traced.
+- Setup: -13.5 ps at SS on the fourth pass, from the forward select of
+  record bank 3 through four `BUFx2` fan-out stages, with its launch clock
+  42 ps after the capture clock. The ECO stage, which would repair on
+  extracted parasitics, is left out of the default build, since its
+  detailed route sweeps the whole block (`runs/eco-route.rst`).
+- Slew: 23 pins at SS on the fourth pass, on nets that the last
+  incremental global route left longer than its repair had seen; commit
+  029a59b repairs again after that route.
+- Clock skew: 84.3 ps at SS on the fourth pass, made by one inner clock
+  net that detoured around a macro on M4; commit 029a59b keeps inner clock
+  nets on M5 to M7.
+- Routing: sign-off's routing check was stopped unfinished on the fourth
+  pass, with markers reported that the detailed router did not see.
+- No whole sign-off run has given a verdict since the second pass, and the
+  last row in `runs/signoff.csv` is still that pass's.
 - Detailed routing peaks at about 46 GB on this die whatever the thread
   count or the allocator's page decay: the router keeps each batch of
   workers until the batch ends (`runs/route-memory.rst`). It fits the
   machine's 48 GiB with nothing else running, but not the 40 GB target.
-- The hand-off views have not been built from the fourth pass.
+- The hand-off views' models read a hold miss of -3.4 ps at FF on
+  `scan_in[13]` at a top, where the block's own timing reads +2.8 ps, and
+  their `reg_` output hold reads up to 23.6 ps better than the block's
+  (`runs/views.rst`).
 - `make checks-bad` was last run on the routed database of the second pass.
 - `make model` takes 130 s and about 255 s for its two models, close to the
   five-minute limit on a busy machine.
