@@ -129,13 +129,13 @@ clock tree the clocks are ideal, so hold figures there are not final.
      - 0
      - 0 router markers; DRC passes; routing check unfinished
      - 31,300
-   * - `Fifth pass, global route <route-fifth.rst>`_
-     - global route; detailed route running
-     - -4.8 on global route after repair
+   * - `Fifth pass <route-fifth.rst>`_
+     - GDS without the ECO stage; project checks, no sign-off run
+     - -4.8 on global route after repair; see record
      - -18.1 on global route
      - +9.1 on global route
      - 0
-     - not routed yet
+     - 0 router markers
      - 31,385
 
 Cell area includes the 12,229 um2 of macros.

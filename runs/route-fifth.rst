@@ -105,5 +105,87 @@ it.
 Detailed route
 --------------
 
-The detailed route started at 08:57 from this global route, with nothing
-else running on the machine. Its results follow when it ends.
+The detailed route started at 08:57 from this global route on 10 threads,
+with nothing else running, and the GDS was written at 11:48. The router
+ended with 0 markers after ten iterations (48,114, 9,004, 7,045, 440,
+105, 25, 4, 1, 1 and 0), in 2 h 32 min of routing against 2 h 13 min for
+the fourth pass, and peaked at 46.04 GB (46.05 GB in the fourth pass). It
+laid 1,188,385 um of wire and 1,635,488 vias.
+
+The project's checks on the final database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Fourth pass
+     - Fifth pass
+   * - Outline and utilization
+     - 1.400:1, 51.2%
+     - 1.400:1, 51.3% (31,385 um2 of 61,142 um2)
+   * - Hold buffers
+     - 4,637 cells, 2.52%
+     - 4,539 cells, 2.45%
+   * - SLVT cells
+     - 0.69%
+     - 0.70%
+   * - Scan chains
+     - 16, 16,021 registers
+     - 16, 16,021 registers, 1,063 or 1,064 on each ``clk`` chain and 62
+       on the ``cfg_clk`` chain
+   * - Clock skew, SS (extracted)
+     - 84.3 ps (miss), flops 242.0 to 326.3 ps
+     - **75.6 ps**, flops 239.6 to 315.2 ps, macros up to 309.2 ps
+   * - Clock skew, FF (extracted)
+     - 75.8 ps
+     - 72.0 ps, flops 162.6 to 234.6 ps
+   * - Detailed-route markers
+     - 0
+     - 0
+
+The clock report (``runs/clock-report.txt``, written by ``scripts/clock_report.tcl`` for each corner) now passes at both corners, and every sink class stays
+under the 350 ps insertion limit. The latest flops arrive 11.1 ps earlier
+than in the fourth pass. The 256x128 macros still arrive 27.8 ps after
+the flops' mean.
+
+Timing preview
+--------------
+
+No sign-off run has been made on this pass. A scratch OpenROAD session
+(not part of the flow) read the committed functional constraints at SS
+with the kit's SS views and parasitics extracted from the final database
+by the kit's RC rules, as sign-off does. On the fourth pass's final
+database the same session gave exactly sign-off's figures (-13.5 ps,
+-174.5 ps). On this pass it reads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - SS, ``func``, extracted
+     - Fourth pass (sign-off)
+     - Fifth pass (preview)
+   * - Setup WNS, TNS
+     - -13.5 ps, -174.5 ps
+     - -6.4 ps, -20.4 ps
+   * - Pins over the 0.32 ns slew limit
+     - 23
+     - 0
+
+Four endpoints miss setup: three ``buffer_data`` bits of record bank 3
+from ``s2_forward[3]`` (-6.4 to -3.9 ps), as in the fourth pass, and the
+address of the 256x64 macro of record bank 1 from ``retire_data[161]``
+(-5.6 ps), the path that the global route showed. Hold at FF, the shift
+mode, the scan flush, the reset simulation and the other checks were not
+run on this pass.
+
+What is left
+------------
+
+Setup is the one sign-off miss that this pass is expected to keep. Its
+paths lost 15 to 26 ps between the setup repair at global route and the
+saved global route in the fourth and fifth passes, and 2 to 19 ps more
+from the global route to extraction.
+The next change, not yet made, is a setup and hold repair after the second
+slew repair at global route, or the ECO stage on this routed database.
+The whole sign-off run of this pass, its routing check among it, is still
+to be made.

@@ -106,7 +106,7 @@ latest moved up by 24.5 ps too (301.8 to 326.3 ps at SS), so the spread
 fell only from 86.0 to 84.3 ps. Every sink class stays under the 350 ps
 insertion limit. The 64x28 macros arrive 34.5 ps after the flops' mean and
 the 256x128 macros 27.7 ps after. The latest registers are traced at the
-end of this record, and ``runs/clock-report.txt`` holds the report at SS
+end of this record, and ``runs/clock-report-fourth.txt`` holds the report at SS
 and FF.
 
 Sign-off checks

@@ -29,12 +29,15 @@ stale pending row, except setup (-13.5 ps at SS on 25 endpoints of one
 record bank) and slew (23 pins at SS, worst 0.353 ns). Of the project's
 checks, only the clock report misses (skew 84.3 ps at SS against 80 ps).
 
-Commit 029a59b carries the fixes for the clock and slew misses (inner
-clock nets on M5 to M7, slew repaired again after the last incremental
-global route). Its global route reads 71.1 ps of skew on estimated
-parasitics, where the fourth pass read 79.9 ps on the same estimate, and
--4.8 ps of setup (`runs/route-fifth.rst`); its detailed route is the fifth
-pass.
+The fifth pass, built from commit 029a59b with the fixes for the clock and
+slew misses (inner clock nets on M5 to M7, slew repaired again after the
+last incremental global route), routed with 0 markers
+(`runs/route-fifth.rst`). Its clock report passes (skew 75.6 ps at SS,
+72.0 ps at FF), as do its outline, cell and scan-chain checks (scan flush
+and the reset simulation were not run on it), and a scratch timing
+session that reproduces sign-off's figures on the fourth pass reads setup
+-6.4 ps at SS on four endpoints and no slew miss. It has not been through
+a sign-off run.
 
 ## Targets and results
 
@@ -61,8 +64,8 @@ Figures from the fakeram views, which are typical only, are estimates.
 | Hold, 8 ps uncertainty | 0 | met at SS, FF and TT in both modes; worst +2.8 ps at FF | fourth pass, sign-off `slack` |
 | Slew and capacitance | 0.32 ns, Liberty capacitance | **miss**: 23 pins over 0.32 ns at SS in both modes (worst 0.353 ns at `_129965_/A1`); capacitance met | fourth pass, sign-off `electrical` |
 | Clock-pin slew | 60 ps at TT | met | fourth pass, sign-off `clocks` |
-| Clock insertion delay | at most 350 ps to every sink | 326.3 ps at SS and 245.6 ps at FF, flops; macros at most 309.2 ps at SS | fourth pass, `runs/clock-report.txt` |
-| Clock skew | at most 80 ps | **miss**: 84.3 ps at SS; 75.8 ps at FF | fourth pass, `runs/clock-report.txt` |
+| Clock insertion delay | at most 350 ps to every sink | 315.2 ps at SS and 234.6 ps at FF, flops; macros at most 309.2 ps at SS (fourth pass 326.3 ps) | fifth pass, `runs/clock-report.txt` |
+| Clock skew | at most 80 ps | 75.6 ps at SS, 72.0 ps at FF (fourth pass: 84.3 ps at SS, a miss) | fifth pass, `runs/clock-report.txt` |
 | Hold buffers | under 10% of cell area | 4,637 cells, 2.52% | fourth pass, `make check-cells` |
 | SLVT cells | at most 32% | 0.69% | fourth pass, `make check-cells` |
 | Outline and utilization | 1.4:1 at 52%, die at most 64,000 um2 | 292.57 x 208.98 um core (1.400:1), 51.2%, die 63,327 um2 | fourth pass, `make check-outline` |
@@ -119,17 +122,18 @@ Open (each miss has its row in `signoff/pending`):
 
 - Setup: -13.5 ps at SS on the fourth pass, from the forward select of
   record bank 3 through four `BUFx2` fan-out stages, with its launch clock
-  42 ps after the capture clock. The ECO stage, which would repair on
-  extracted parasitics, is left out of the default build, since its
-  detailed route sweeps the whole block (`runs/eco-route.rst`).
-- Slew: 23 pins at SS on the fourth pass, on nets that the last
-  incremental global route left longer than its repair had seen; commit
-  029a59b repairs again after that route.
-- Clock skew: 84.3 ps at SS on the fourth pass, made by one inner clock
-  net that detoured around a macro on M4; commit 029a59b keeps inner clock
-  nets on M5 to M7.
+  42 ps after the capture clock; the fifth pass previews -6.4 ps on four
+  endpoints. Paths lose 15 to 26 ps between the setup repair at global
+  route and the saved route, and no setup repair follows the second slew
+  repair. The ECO stage, which would repair on extracted parasitics, is
+  left out of the default build, since its detailed route sweeps the whole
+  block (`runs/eco-route.rst`).
+- Slew: 23 pins at SS on the fourth pass; none on the fifth pass's
+  preview, which sign-off has not yet judged.
 - Routing: sign-off's routing check was stopped unfinished on the fourth
-  pass, with markers reported that the detailed router did not see.
+  pass, with markers reported that the detailed router did not see, and
+  has not run on the fifth.
+- A whole sign-off run of the fifth pass (commit 029a59b).
 - No whole sign-off run has given a verdict since the second pass, and the
   last row in `runs/signoff.csv` is still that pass's.
 - Detailed routing peaks at about 46 GB on this die whatever the thread
