@@ -110,11 +110,10 @@ $(B)/5_eco.odb: $(B)/5_eco.hash | $(JEMALLOC)
 	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/5_eco.log
 	flow/eco_route.sh $(B) $(LOGS) $(ROUTER)
 
-# Fill and final database, from the routed database, or from the ECO's with ECO=1.
-# The ECO's detailed route sweeps the whole block in every iteration (over an
-# hour and about 43 GB on the third pass's repair), so it is not yet part of
-# the default build.
-ECO ?= 0
+# Fill and final database, from the ECO's database, or from the routed one with
+# ECO=0. The ECO's detailed route sweeps the whole block in every iteration, as
+# the whole route does, and needs the machine's memory to itself.
+ECO ?= 1
 FINAL_INPUT := $(if $(filter 1,$(ECO)),$(B)/5_eco.odb,$(B)/5_route.odb)
 $(B)/6_final.hash: $(FINAL_INPUT) $(SETUP) flow/final.tcl constraints/func.sdc FORCE
 	$(stage_hash)

@@ -1,8 +1,33 @@
 # Detailed route of the nets that the ECO changed
 source flow/setup.tcl
 load_stage $build_dir/5_eco_repair.odb
-set_routing_layers -signal $min_route_layer-$max_route_layer -clock M4-$max_route_layer
+set_routing_layers -signal $min_route_layer-$max_route_layer -clock M5-$max_route_layer
 set block [ord::get_db_block]
+
+# In a fresh router session, the scan enable pins of flops that the repair left
+# alone had no access point inside their worker's window (DRT-1231): on the
+# third pass's repaired database at retire_port.pointer[1][1] and
+# tracker.merge.accumulator[1][119], and on the fifth pass's at
+# g_bank[5].bank.buffer_data[2][52], each costing an attempt of about 40
+# minutes. No other pin stopped the router. So the wires of every net on a
+# scan flop's scan enable pin are taken off, and those nets are routed again
+# from their guides.
+set scan_enable_nets {}
+foreach inst [$block getInsts] {
+    if {![string match SDF* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set iterm [$inst findITerm SE]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        continue
+    }
+    set net [$iterm getNet]
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        lappend scan_enable_nets [$net getName]
+    }
+}
+puts "ECO: wires of [llength $scan_enable_nets] scan enable nets taken off"
 
 # A fresh router session can find no access point on a pin of a net that the
 # repair left alone (DRT-1231, on a scan flop's SE in the third routed pass).
