@@ -10,43 +10,37 @@ macros.
 
 ![Routed layout](runs/images/routed.png)
 
-The picture shows the final layout of the fourth pass (commit f6807c0,
-`runs/route-fourth.rst`), drawn by `make image` with the standard cells in
+The picture shows the final layout of the fifth pass with the ECO stage
+(commit a8ae531, `runs/eco-fifth.rst`), drawn by `make image` with the standard cells in
 grey, the macros, the block pins and the translucent M8 and M9 supply mesh
 (grid C11, 2 um straps at 6 um per rail), and without signal wires or the
 lower supply straps: the free-stack macros at the north edge, the record
 banks across the middle, the register files along the south edge and the
 tracker's two 64x28 macros in the north-west corner.
 
-The design is **not signed off**. The fourth pass (`runs/route-fourth.rst`)
-was built from an empty build folder from commit f6807c0, RTL of commit
-8be1e9e, with supply grid C11 and without the ECO stage (`ECO=0`, the
-default). It routed with 0 router markers, and `make signoff` ran the whole
-sign-off on its final database beside the project's checks. That run was
-stopped in its last check (routing) to free memory for the next detailed
-route, so it gave no verdict. Every other check passed or failed only on a
-stale pending row, except setup (-13.5 ps at SS on 25 endpoints of one
-record bank) and slew (23 pins at SS, worst 0.353 ns). Of the project's
-checks, only the clock report misses (skew 84.3 ps at SS against 80 ps).
-
-The fifth pass, built from commit 029a59b with the fixes for the clock and
-slew misses (inner clock nets on M5 to M7, slew repaired again after the
-last incremental global route), routed with 0 markers
-(`runs/route-fifth.rst`). Its clock report passes (skew 75.6 ps at SS,
-72.0 ps at FF), as do its outline, cell and scan-chain checks (scan flush
-and the reset simulation were not run on it), and a scratch timing
-session that reproduces sign-off's figures on the fourth pass reads setup
--6.4 ps at SS on four endpoints and no slew miss. It has not been through
-a sign-off run.
+The design is **not signed off**. The candidate is the fifth pass with
+the ECO stage (`runs/eco-fifth.rst`): the fifth pass's routed database
+(`runs/route-fifth.rst`, RTL of commit 8be1e9e) taken through the ECO
+stage, which commit a8ae531 made part of the default build. Every stage's
+inputs up to the detailed route are unchanged from commit 029a59b, so the
+build folder kept those stages by their content hashes. `make signoff` ran
+on it at commit a8ae531. Every project check passed, and the sign-off
+checks that had finished when this was written passed, setup (+5.2 ps at
+SS) and slew among them. Slack and electrical failed only on their stale
+pending rows, which are removed. The routing check had not finished, and
+its first strips report markers that the router does not see, so routing
+stays open (`signoff/pending`). The run had not reached its verdict when
+this was written, so `runs/signoff.csv` still holds the second pass's row.
 
 ## Targets and results
 
 Testbench figures are from commit 83ef62e (Verilator, twelve runs); the
-whole sign-off run of the fourth pass repeated them on commit 608f8d2, whose
-RTL is that of 8be1e9e. Figures marked fourth pass are from that pass
-(commit f6807c0, `runs/route-fourth.rst`): from the whole sign-off run on
-its final database, stopped in the routing check, and from the project's
-own checks. Timing is at SS with the locked uncertainties and 5% derates.
+sign-off run of the fifth pass with the ECO stage repeated them on commit
+a8ae531, whose RTL is that of 8be1e9e. Figures marked fifth pass with ECO
+are from that run and from the project's own checks on the same database.
+Figures marked fourth pass are from the fourth pass (commit f6807c0,
+`runs/route-fourth.rst`), for the checks that the fifth pass's run had not
+finished. Timing is at SS with the locked uncertainties and 5% derates.
 Figures from the fakeram views, which are typical only, are estimates.
 
 | Target | Limit | Measured | Source |
@@ -58,25 +52,25 @@ Figures from the fakeram views, which are typical only, are estimates.
 | Coverage | 90% of lines and branches | 99.4% of lines, 98.8% of branches | `signoff --only coverage` |
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | `signoff --only mutants` |
 | Cells | about 50,000 (estimate) | 117,098 logic cells and 16,029 flops at `MACROTILES` 32, 2.3 times the estimate (by unit below) | fourth pass, synthesis |
-| Final netlist against RTL | match | passes: 50,165 of 51,056 compare points by proof, 891 (the `err_tiles` counts among them) over 20,000 random cycles, with `scan_en` at 0 | fourth pass, sign-off `rtl` |
-| Gate simulation | every run | 24 of 24 (synthesized and final netlists) | fourth pass, sign-off `gatesim` |
-| Setup | 0 | **miss**: -13.5 ps at SS in `func` on 25 endpoints, all from `g_bank[3].bank.s2_forward[3]` (TNS -174.5 ps); met at FF and TT and in `shift` | fourth pass, sign-off `slack` |
-| Hold, 8 ps uncertainty | 0 | met at SS, FF and TT in both modes; worst +2.8 ps at FF | fourth pass, sign-off `slack` |
-| Slew and capacitance | 0.32 ns, Liberty capacitance | **miss**: 23 pins over 0.32 ns at SS in both modes (worst 0.353 ns at `_129965_/A1`); capacitance met | fourth pass, sign-off `electrical` |
-| Clock-pin slew | 60 ps at TT | met | fourth pass, sign-off `clocks` |
-| Clock insertion delay | at most 350 ps to every sink | 315.2 ps at SS and 234.6 ps at FF, flops; macros at most 309.2 ps at SS (fourth pass 326.3 ps) | fifth pass, `runs/clock-report.txt` |
-| Clock skew | at most 80 ps | 75.6 ps at SS, 72.0 ps at FF (fourth pass: 84.3 ps at SS, a miss) | fifth pass, `runs/clock-report.txt` |
-| Hold buffers | under 10% of cell area | 4,637 cells, 2.52% | fourth pass, `make check-cells` |
-| SLVT cells | at most 32% | 0.69% | fourth pass, `make check-cells` |
-| Outline and utilization | 1.4:1 at 52%, die at most 64,000 um2 | 292.57 x 208.98 um core (1.400:1), 51.2%, die 63,327 um2 | fourth pass, `make check-outline` |
-| Global-route overflow | 0 | 0 (27.1% of the M2 to M7 tracks) | fourth pass |
-| Routing | no marker | 0 router markers; sign-off's routing check was stopped unfinished, with 279 markers reported in its first tiling and 39 in two strips of its second | fourth pass |
-| DRC and LVS | no error beyond a stock block's | both pass | fourth pass, sign-off `drc`, `lvs` |
+| Final netlist against RTL | match | passes: 50,165 of 51,056 compare points by proof, 891 (the `err_tiles` counts among them) over 20,000 random cycles, with `scan_en` at 0 | fifth pass with ECO, sign-off `rtl` |
+| Gate simulation | every run | 24 of 24 (synthesized and final netlists) | fifth pass with ECO, sign-off `gatesim` |
+| Setup | 0 | met: +5.2 ps at SS in `func` (from `g_bank[3].bank.s2_forward[3]`, the fourth pass's worst path at -13.5 ps); +230.5 ps at TT, +299.0 ps at FF; `shift` +886.8 ps at SS | fifth pass with ECO, sign-off `slack` |
+| Hold, 8 ps uncertainty | 0 | met at SS, FF and TT in both modes; worst +4.6 ps at FF, into a 64x28 macro's pin | fifth pass with ECO, sign-off `slack` |
+| Slew and capacitance | 0.32 ns, Liberty capacitance | met: worst 0.284 ns at SS | fifth pass with ECO, sign-off `electrical` |
+| Clock-pin slew | 60 ps at TT | met | fourth pass, sign-off `clocks` (not yet reported by the fifth pass's run) |
+| Clock insertion delay | at most 350 ps to every sink | 315.6 ps at SS and 235.0 ps at FF, flops; macros at most 309.9 ps at SS (fourth pass 326.3 ps) | fifth pass with ECO, `runs/clock-report.txt` |
+| Clock skew | at most 80 ps | 75.7 ps at SS, 71.9 ps at FF (fourth pass: 84.3 ps at SS, a miss) | fifth pass with ECO, `runs/clock-report.txt` |
+| Hold buffers | under 10% of cell area | 4,541 cells, 2.45% | fifth pass with ECO, `make check-cells` |
+| SLVT cells | at most 32% | 0.70% | fifth pass with ECO, `make check-cells` |
+| Outline and utilization | 1.4:1 at 52%, die at most 64,000 um2 | 292.57 x 208.98 um core (1.400:1), 51.3%, die 63,327 um2 | fifth pass with ECO, `make check-outline` |
+| Global-route overflow | 0 | 0 (27.05% of the M2 to M7 tracks) | fifth pass |
+| Routing | no marker | 0 router markers after the ECO stage's route; sign-off's routing check had not finished, and its first four strips report 199 markers, 133 of them on two lines across the die (see `signoff/pending`) | fifth pass with ECO |
+| DRC and LVS | no error beyond a stock block's | both pass | fifth pass with ECO, sign-off `drc`, `lvs` |
 | Antennas | no violation | not applicable: the kit's LEFs carry no antenna rules, so the flow runs no antenna repair and sign-off's antenna check has nothing to judge | fourth pass |
 | Power | measured on the workload | the power check passes; its instance table sums to 99.7 mW at TT, macros included (121.3 mW in the second pass's report) | fourth pass, sign-off `power` |
 | Static IR drop | at most 3% per rail | 1.72% on VDD, 2.87% on VSS (grid C11) | fourth pass, sign-off `ir` |
-| Scan chains | 16 | 16, with 1,063 or 1,064 `clk` registers on chains 0 to 14 and 62 `cfg_clk` registers on chain 15 | fourth pass, `make check-cells` |
-| Four-state reset | no unknown control output after reset | none on the fourth pass's final netlist (430 `clk` and 51 `cfg_clk` cycles); scan flush of its 16 chains passes | fourth pass, `make reset-sim-final`, `make scan-flush` |
+| Scan chains | 16 | 16, with 1,063 or 1,064 `clk` registers on chains 0 to 14 and 62 `cfg_clk` registers on chain 15 | fifth pass with ECO, `make check-cells` |
+| Four-state reset | no unknown control output after reset | none on the synthesized and final netlists (430 `clk` and 51 `cfg_clk` cycles); scan flush of the 16 chains (16,021 registers, 1,368 cycles) passes | fifth pass with ECO, `make reset-sim`, `make reset-sim-final`, `make scan-flush` |
 
 ## Size by unit
 
@@ -104,14 +98,16 @@ above it, since constants do not cross a kept boundary. The specification
 Closed: the specification (`doc/`), the reference model and both Murphi
 models, the RTL of every unit at full size, the testbench (twelve runs, all
 passing, with coverage and mutants over their bars), constraints for both
-modes, the flow to the GDS, the final netlist's match with the RTL, hold,
-clock-pin slew and static IR drop (all on the fourth pass), and the
-project's own checks (scan flush, four-state reset simulation, outline and
-utilization, clock report per sink class, hold-buffer and SLVT shares, scan
-chains), each seen to fail on its bad input from `tests/cases/` (`make
-checks-bad`, last run on the routed database of the second pass). The
-hand-off views were built by `make views` from the fourth pass's final
-database and read back once as a top would read them (`runs/views.rst`).
+modes, the flow to the GDS with the ECO stage, and on the fifth pass with
+the ECO stage the final netlist's match with the RTL, setup, hold, slew and
+capacitance, DRC and LVS (sign-off), and the project's own checks (scan
+flush, four-state reset simulation, outline and utilization, clock report
+per sink class, hold-buffer and SLVT shares, scan chains). Each own check
+is seen to fail on its bad input from `tests/cases/` (`make checks-bad`,
+last run on the fifth pass without the ECO stage at commit 598c62e). Static
+IR drop and clock-pin slew were last met on the fourth pass. The hand-off
+views were built by `make views` from the fifth pass with the ECO stage
+and read back once as a top would read them (`runs/views.rst`).
 
 The RTL is frozen at commit f600b4a. A later RTL change gives its reason
 (a report, a review finding or a failing test) in its commit message; commit
@@ -120,22 +116,18 @@ d623895 is the first, and 21b694b (the tracker's local init_done) and
 
 Open (each miss has its row in `signoff/pending`):
 
-- Setup: -13.5 ps at SS on the fourth pass, from the forward select of
-  record bank 3 through four `BUFx2` fan-out stages, with its launch clock
-  42 ps after the capture clock; the fifth pass previews -6.4 ps on four
-  endpoints. Paths lose 15 to 26 ps between the setup repair at global
-  route and the saved route, and no setup repair follows the second slew
-  repair. The ECO stage, which would repair on extracted parasitics, is
-  left out of the default build, since its detailed route sweeps the whole
-  block (`runs/eco-route.rst`).
-- Slew: 23 pins at SS on the fourth pass; none on the fifth pass's
-  preview, which sign-off has not yet judged.
-- Routing: sign-off's routing check was stopped unfinished on the fourth
-  pass, with markers reported that the detailed router did not see, and
-  has not run on the fifth.
-- A whole sign-off run of the fifth pass (commit 029a59b).
+- Routing: sign-off's routing check has not finished on any pass since
+  the second. On the fifth pass with the ECO stage its first four strips
+  report 199 markers that the detailed router does not see, 133 of them on
+  two horizontal lines across the die (y = 55.0 um and 97.96 um), as on the
+  fourth pass. Their cause is not known.
 - No whole sign-off run has given a verdict since the second pass, and the
-  last row in `runs/signoff.csv` is still that pass's.
+  last row in `runs/signoff.csv` is still that pass's. The run on the fifth
+  pass with the ECO stage was still in its routing, power and IR checks
+  when this was written.
+- Build time: a `make signoff` from an empty build folder takes about
+  6.5 hours to the GDS and over 2.5 hours of sign-off on this machine,
+  so one such run has not yet been made.
 - Detailed routing peaks at about 46 GB on this die whatever the thread
   count or the allocator's page decay: the router keeps each batch of
   workers until the batch ends (`runs/route-memory.rst`). It fits the
@@ -144,7 +136,6 @@ Open (each miss has its row in `signoff/pending`):
   `scan_in[13]` at a top, where the block's own timing reads +2.8 ps, and
   their `reg_` output hold reads up to 23.6 ps better than the block's
   (`runs/views.rst`).
-- `make checks-bad` was last run on the routed database of the second pass.
 - `make model` takes 130 s and about 255 s for its two models, close to the
   five-minute limit on a busy machine.
 
@@ -157,13 +148,17 @@ OpenROAD, Verilator, Icarus Verilog, KLayout), the Debian package
 `libjemalloc2` for detailed routing, and the `signoff` command, which is the
 project's sign-off and must be on the `PATH`. Detailed routing runs on 10
 threads, takes over two hours and peaks at about 46 GB, so run nothing else
-beside it on a 48 GiB machine (`runs/route-memory.rst`).
+beside it on a 48 GiB machine (`runs/route-memory.rst`). The ECO stage's
+route needs the same memory. From an empty build folder, the stages to the
+GDS take about 6.5 hours on this machine (synthesis 21 min, placement 19,
+clock tree 23, global route 67, detailed route 2 h 30 min, ECO stage 1 h
+35 min), and the sign-off run takes over 2.5 hours more.
 
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | The test command: specification, design, testbench, coverage and mutant checks by `signoff`, the flow through placement, the early sign-off of the placed database, the floorplan check on the placed database and on bad inputs, and the reference model's tests (about 25 minutes, mostly synthesis and placement) |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final`, `gds` | Flow stages into `build/pmm/`, each redone when its inputs' content changes; the final stage fills the routed database |
-| `make ECO=1 gds` | The same with the ECO stage, which repairs timing and slew on parasitics extracted from the routed database and routes the changed nets (over an hour and about 43 GB; not yet part of the default build) |
+| `make eco` | The ECO stage, part of the default build: it repairs slew, setup and hold on parasitics extracted from the routed database and routes the changed nets and the scan enable nets again (about 1 h 40 min and 45.5 GB on this die); `make ECO=0 gds` finishes from the routed database without it |
 | `make signoff` | Every stage to the GDS, then `signoff run signoff/pmm.toml` beside the project's own checks and the hand-off views; exits non-zero if any of them fails |
 | `make scan-flush`, `reset-sim`, `reset-sim-final`, `check-outline`, `check-clock`, `check-cells` | The project's own checks, each on the final netlist or database |
 | `make checks-bad` | Each own check on its bad input from `tests/cases/`, where it must fail |
