@@ -161,3 +161,13 @@ report, 133 of them on the horizontal lines y = 55.0 um and y = 97.96 um
 across the die, where the fourth pass's check also put most of its
 markers. Power, IR drop, clocks, exceptions, constrained and sdc had not
 reported either, and the run had given no verdict.
+
+One marker was looked at in the final database. The metal spacing marker
+on net ``_064473_`` at (54.095, 97.956) to (54.103, 97.974) um on M2 is the
+8 nm gap between the M2 enclosure of a ``VIA12`` (x = 54.067 to 54.095 um)
+and that of a ``VIA23`` (x = 54.103 to 54.131 um), and one M2 wire of the
+same net (x = 54.072 to 54.126 um, on the track at the top of row
+``ROW_354``) covers the gap. The net's metal is continuous there. A marker
+of net ``_120462_`` on the other line (y = 55.0 um) has the same
+``VIA12``-``VIA23`` stack on a short M2 wire. What sets these two lines
+apart from the rest of the die was not found.
