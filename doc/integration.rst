@@ -7,37 +7,45 @@ M4 and M5 at its edges and its supply on M9 over its whole area, and runs
 on two asynchronous clocks. This page tells you what the block needs from
 the chip around it and how to use its views.
 
-Figures on this page come from the final database of the fourth routed
-pass (commit f6807c0, RTL of commit 8be1e9e), as recorded in the run
-records "Fourth routed pass" and "Hand-off views of the fourth routed pass,
-read back at the top". They are taken from the whole sign-off run on that
-database, from the block's clock report of that pass and from the views
-that it built, and each section names which of these it uses.
+Figures on this page come from the final database of the fifth pass with
+the ECO stage. That is the fifth pass's routed database (flow of commit
+029a59b, RTL of commit 8be1e9e) taken through the ECO stage of commit
+a8ae531, as recorded in the run records "Fifth pass: inner clock nets
+above the macros, slew repaired last", "ECO stage on the fifth pass" and
+"Hand-off views of the fifth pass with the ECO stage, read back at the
+top". They are taken from the sign-off run on that database, from the
+block's clock report and its own checks on that database, and from the
+views that it built. Each section names which of these it uses. A figure
+that this database had not yet given is the fourth routed pass's (commit
+f6807c0), and it is labelled so.
 
-The block is not signed off. The sign-off run on the fourth pass was
-stopped in its routing check to free memory for the next detailed route,
-so it gave no verdict. These misses stand, as the project overview lists
-them under "Closed and open":
+The block is not signed off. The sign-off run on this database had not
+finished when these notes were written, so it had given no verdict. The
+checks that had reported by then pass, apart from two that fail only
+because the pending list that the run read still held rows for misses
+that no longer occur (``fail pending/*: nothing fails under the pending
+row pmm:slack: remove the row``, and the same for ``pmm:electrical``).
+Their figures are these:
 
-- Setup misses by 13.5 ps at SS in ``func``, on 25 endpoints in record
-  bank 3.
-- 23 pins exceed the 0.32 ns slew limit at SS, in both modes.
-- The project's own clock report gives 84.3 ps of clock skew at SS against
-  the 80 ps limit.
-- The routing check did not finish, so it is not known whether any
-  routing marker stands.
+- Setup is met with +5.2 ps at SS in ``func``, and hold with +4.6 ps at
+  FF. Shift mode meets both.
+- The worst slew is 0.284 ns at SS, against the 0.32 ns limit.
+- The project's own clock report gives 75.7 ps of clock skew at SS and
+  71.9 ps at FF, against the 80 ps limit.
+- The static drop is 1.72% on ``VDD`` and 2.87% on ``VSS``, against 3%.
 
-The next pass (commit 029a59b) is being routed, and the views will be
-built again from the released database. The fakeram macros have typical
-timing views only, so every figure that depends on a macro's timing or
-power is an estimate, and it is marked so below.
+The routing check had not finished. Its first strips report markers
+that the detailed router does not see, so it is not known whether any
+routing marker stands. The fakeram macros have
+typical timing views only, so every figure that depends on a macro's
+timing or power is an estimate, and it is marked so below.
 
 Hand-off views
 --------------
 
 ``make views`` writes the views into ``build/pmm/views/`` from the final
 database, each model in an OpenROAD session that holds its own corner
-alone. The views of the fourth pass were built by its sign-off run and
+alone. The views of this database were built by its sign-off run and
 read back once as a top would read them. Their 890 signal ports agree in
 name and direction between the abstract and the three models, and all four
 carry ``VDD`` and ``VSS`` as supply pins.
@@ -93,8 +101,9 @@ carry ``VDD`` and ``VSS`` as supply pins.
      - 0 C
 
 Sign-off checks setup at SS and hold at SS and FF. TT serves power and
-clock slew. On the fourth pass hold is met at every corner in both modes,
-and setup misses only at SS in ``func``.
+clock slew. On this database setup and hold are met at every corner in
+both modes. The worst hold path (+4.6 ps at FF) ends at the enable pin of
+a 64x28 macro, so its figure is an estimate.
 
 Using the timing models
 -----------------------
@@ -115,31 +124,34 @@ tool counts the clock port's driver into every arc. Your own clock net
 then drives the pin as in the chip.
 
 Keep these limits of the models in mind. The figures are from the reading
-of the fourth pass's views against the timing of its sign-off run.
+of this database's views against the timing of its sign-off run.
 
 - A model has one clock-to-output table per output edge, taken from the
   latest path. The earliest path to an output is then that table with the
   early derate, so hold at the top can read more slack on an output than
   the block's own timing gives. The largest gaps are on the ``reg_``
-  outputs (23.6 ps at SS, 11.0 ps at FF and 15.8 ps at TT) and on the
-  ``raster_`` outputs at SS (14.1 ps), more than the 8 ps hold
+  outputs (23.6 ps at SS, 10.8 ps at FF and 16.1 ps at TT) and on the
+  ``raster_`` outputs at SS (14.9 ps), more than the 8 ps hold
   uncertainty.
 - The setup and hold values are scalars, taken with an ideal input slew,
   and the models were written without the clock port's driver. At the top
-  input setup therefore reads 15.8 to 20.8 ps better and input hold 9.5 to
-  11.8 ps worse than the block's own timing at SS (7.2 to 8.7 ps and 4.9 to
-  6.2 ps at FF).
-- Because of that hold error, a top that reads the models reports a hold
-  violation from ``scan_in[13]`` (-1.3 ps at SS, -3.4 ps at FF and -0.6 ps
-  at TT) that the block does not have. Sign-off gives that path +9.0, +2.8
-  and +5.9 ps. Time it flat before you add delay at the top.
-- Each output carries a pin capacitance (up to 9.1 fF, on
+  input setup therefore reads 15.9 to 19.3 ps better and input hold 10.7
+  to 12.5 ps worse than the block's own timing at SS (7.2 to 8.9 ps and
+  4.9 to 5.6 ps at FF).
+- Because of that hold error, input hold margins read small at the top.
+  The smallest is +0.1 ps on ``raster_retire_data[19]`` at FF, where
+  sign-off gives +5.4 ps. Time such a path flat before you add delay at
+  the top. The fourth pass's models read a false violation on
+  ``scan_in[13]`` (-3.4 ps at FF), which no longer shows, since the ECO
+  stage put a hold buffer on that input (sign-off now gives it +40.1 ps at
+  FF).
+- Each output carries a pin capacitance (up to 9.6 fF, on
   ``raster_dispatch_valid[7]``) that the timer adds to your load, so output
   arcs read slower than the block's own timing.
 - The reset pins' setup values contain the clock's arrival at the
   synchronizer, which ``-ignore_clock_latency`` cannot take out at the top.
-  ``rst_n`` then reads 270.6 ps more slack at SS than sign-off gives it
-  (200.2 ps at FF, 223.1 ps at TT), and ``cfg_rst_n`` 51.3 ps more. Both
+  ``rst_n`` then reads 266.9 ps more slack at SS than sign-off gives it
+  (197.3 ps at FF, 220.1 ps at TT), and ``cfg_rst_n`` 52.0 ps more. Both
   keep over 1.17 ns of slack at sign-off.
 - Scan shift is not modelled. Time it flat, or take its budgets from
   ``pmm_shift.sdc``.
@@ -154,9 +166,10 @@ Pins
 Every signal pin is a 0.024 x 0.192 um shape on the edge, on a 0.048 um
 grid. North and south pins are on M5, west and east pins on M4. Spans are
 measured along the edge from the lower-left corner. The spans below were
-read back from the fourth pass's abstract, in which every pin lies on the
-edge, layer and span that the floorplan gives it. The north edge holds 88
-pins, the south edge 656, the west edge 113 and the east edge 33.
+read back from this database's abstract, which is the same file as the
+fourth pass's, and every pin lies on the edge, layer and span that the
+floorplan gives it. The north edge holds 88 pins, the south edge 656, the
+west edge 113 and the east edge 33.
 
 .. list-table::
    :header-rows: 1
@@ -211,7 +224,7 @@ Power
 
 The supply pins are stripes on M9 over the whole height of the core, from
 y = 2.151 to 211.149 um, each 2.0 um wide, ``VDD`` and ``VSS`` alternating
-3 um apart, as the fourth pass's abstract gives them.
+3 um apart, as this database's abstract gives them.
 
 .. list-table::
    :header-rows: 1
@@ -232,44 +245,51 @@ y = 2.151 to 211.149 um, each 2.0 um wide, ``VDD`` and ``VSS`` alternating
 The IR analysis assumes the GPU's bump sites on a 50 um grid per rail.
 Measured from the block's lower-left corner, the ``VDD`` bumps stand at
 x = 25 + 50i um and y = 25 + 50j um, and the ``VSS`` bumps at
-x = 50 + 50i um and y = 50 + 50j um. Each bump feeds the nearest M9
-stripe of its rail at the bump's height, one point per bump, which gives
-24 ``VDD`` and 20 ``VSS`` points on the fourth pass's stripes. The drop
+x = 50 + 50i um and y = 50 + 50j um. Each bump feeds the nearest M9 stripe
+of its rail at the bump's height, one point per bump, which gives
+24 ``VDD`` and 20 ``VSS`` points on this database's stripes. The drop
 analysis takes every instance's power on the workload below and adds to
 each macro the figure that the limits give its shape (a 32x46 register
 file draws 4.4 mW from its Liberty view and gets 0.5 mW more, for
-example), 122 mW in all. On the fourth pass's final database sign-off
-measured a worst drop of 12.0 mV (1.72%) on ``VDD`` and 20.1 mV (2.87%) on
-``VSS``, against 3%. The drop budget and the grid that follows from it are
-in the specification (Supply drop budget). Your chip's own drop adds to
-the block's, so the block's share must be counted against the chip's
-total.
+example), 122 mW in all. On this database sign-off measured a worst drop
+of 12.0 mV (1.72%) on ``VDD`` and 20.1 mV (2.87%) on ``VSS``, against 3%,
+the same as on the fourth routed pass. These figures are estimates, since
+the macros' share of the power rests on their typical views and the
+limits' figures. The drop budget and the grid that follows from it are in
+the specification (Supply drop budget). Your chip's own drop adds to the
+block's, so the block's share must be counted against the chip's total.
 
 On the testbench's sustained workload (6,898 ns at TT, 800 MHz) the block
-draws 99.7 mW. This is the sum of the instance table that the fourth
-pass's sign-off power check wrote, since the run was stopped before it
-wrote its own total. It is an estimate because the macros' power comes
-from their typical fakeram views, and the eight 32x46 register files alone
-draw 35.5 mW of it. The table below groups the instances by cell class.
-Macros are the 22 fakeram instances, and the clock network is the tree's
-buffers and loads, the clock gate and its delay stage, found by their
-instance names. That split can differ a little from a timer's own
-grouping of the clock network.
+draws 99.7 mW. This is the sum of the instance table that the sign-off
+power check wrote on this database, which passed but gives no total of its
+own. The fourth routed pass's table gave the same 99.7 mW. It is an
+estimate because the macros' power comes from their typical fakeram views,
+and the eight 32x46 register files alone draw 35.5 mW of it. The table
+below groups the instances by cell class. Macros are the 22 fakeram
+instances, and the clock network is the tree's buffers and loads, the clock
+gate and its delay stage, found by their instance names. That split can
+differ a little from a timer's own grouping of the clock network.
 
 .. list-table::
    :header-rows: 1
 
    * - Group
      - Power (mW)
+     - Fourth routed pass (mW)
    * - Macros (estimate)
+     - 67.5
      - 67.5
    * - Sequential cells
      - 15.1
+     - 15.1
    * - Clock network
+     - 11.3
      - 11.4
    * - Combinational cells
+     - 5.8
      - 5.7
    * - Total (of which leakage)
+     - 99.7 (3.1)
      - 99.7 (3.1)
 
 Clocks
@@ -278,21 +298,49 @@ Clocks
 ``clk`` runs at 800 MHz and ``cfg_clk`` at 100 MHz. They are
 asynchronous to each other, and no port path runs between them. The
 block's tree places every sink, flops and macro clock pins alike, within
-the 350 ps insertion limit. The block's clock report of the fourth pass
+the 350 ps insertion limit. The block's clock report on this database
 measures from the ``clk`` pin, with the budgeted port driver and without
-derates. It gives the flops 242.0 to 326.3 ps at SS and 169.9 to 245.6 ps
-at FF, and the macros' clock pins at most 309.2 ps at SS and 230.1 ps at
-FF (estimates). The spread over all ``clk`` sinks is 84.3 ps at SS, over
-the 80 ps limit, and 75.8 ps at FF. ``cfg_clk`` reaches its flops at 56.2
-to 65.3 ps at SS.
+derates. It gives the flops 239.9 to 315.6 ps at SS and 163.1 to 235.0 ps
+at FF, and the macros' clock pins at most 309.9 ps at SS and 229.8 ps at
+FF (estimates). The spread over all ``clk`` sinks is 75.7 ps at SS and
+71.9 ps at FF, within the 80 ps limit. ``cfg_clk`` reaches its flops at
+56.2 to 66.3 ps at SS and 36.9 to 44.0 ps at FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sink class, ``clk``
+     - Sinks
+     - SS, min to max (ps)
+     - FF, min to max (ps)
+   * - Flops
+     - 15,963
+     - 239.9 to 315.6
+     - 163.1 to 235.0
+   * - 256x128 macros (estimate)
+     - 4
+     - 271.8 to 309.9
+     - 195.5 to 229.8
+   * - 256x64 macros (estimate)
+     - 8
+     - 257.2 to 286.3
+     - 180.0 to 201.9
+   * - 32x46 register files (estimate)
+     - 16
+     - 249.6 to 285.7
+     - 175.2 to 199.7
+   * - 64x28 macros (estimate)
+     - 2
+     - 281.9 to 300.8
+     - 207.9 to 221.2
 
 The models carry the tree as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` on ``clk`` and ``cfg_clk``, without derates and
-without a port driver. The ``clk`` tree therefore reads 13.6 to 16.6 ps
-below the clock report at SS and 6.6 to 7.7 ps below it at FF, and the
-``cfg_clk`` tree 12.9 to 14.4 ps below it at SS. The budget reference is the
-register nearest the mean arrival, with the block's derates. The table
-gives both from the fourth pass's models and constraints for the top.
+without a port driver. The ``clk`` tree therefore reads 13.5 to 16.5 ps
+below the clock report at SS and 6.5 to 7.7 ps below it at FF, and the
+``cfg_clk`` tree 13.1 to 14.6 ps below it at SS. The budget reference is
+the register nearest the mean arrival, with the block's derates. The table
+gives both from this database's models and constraints for the top.
 
 .. list-table::
    :header-rows: 1
@@ -303,37 +351,38 @@ gives both from the fourth pass's models and constraints for the top.
      - ``cfg_clk`` tree (ps)
      - ``cfg_clk`` reference (ps)
    * - SS
-     - 228.4 to 309.7
-     - 231.2, 269.3
-     - 43.3 to 50.9
-     - 42.3, 51.2
+     - 226.4 to 299.1
+     - 229.4, 267.8
+     - 43.1 to 51.7
+     - 42.5, 51.5
    * - FF
-     - 163.3 to 237.9
-     - 167.1, 194.4
-     - 31.1 to 37.3
-     - 31.3, 37.2
+     - 156.6 to 227.3
+     - 165.0, 192.3
+     - 31.1 to 37.8
+     - 31.3, 37.5
    * - TT
-     - 185.2 to 261.1
-     - 188.8, 219.2
-     - 35.2 to 41.5
-     - 34.9, 41.5
+     - 180.7 to 250.6
+     - 187.1, 217.1
+     - 35.1 to 42.2
+     - 35.1, 41.8
 
 The GPU balances its blocks to 350 ps. The port budgets count from the
 block's mean register arrival, so balance ``clk`` so that this arrival
-(250.2 ps after the pin at SS, the midpoint of the reference's early and
+(248.6 ps after the pin at SS, the midpoint of the reference's early and
 late arrival without a port driver) lines up with the registers across
 each interface, not the latest sink. With the budgeted port driver, as
-sign-off times it, the reference register gets its clock at 265.3 ps at
+sign-off times it, the reference register gets its clock at 263.7 ps at
 SS. A tree builder that balances to the model's ``max_clock_tree_path``
-(309.7 ps at SS), as OpenROAD's does, puts the block's mean arrival about
-60 ps ahead of the registers that it balances it with. Allow for that in
+(299.1 ps at SS), as OpenROAD's does, puts the block's mean arrival about
+50 ps ahead of the registers that it balances it with. Allow for that in
 the top's tree. ``cfg_clk`` needs no balancing against ``clk``.
 
 Port budgets
 ------------
 
-The budgets are those of the fourth pass's ``pmm_func.sdc`` and
-``pmm_shift.sdc``. Every input and output delay counts from the clock
+The budgets are those of this database's ``pmm_func.sdc`` and
+``pmm_shift.sdc``, which differ from the fourth pass's only in the
+reference arrivals. Every input and output delay counts from the clock
 arrival at the register nearest the block's mean, and its minimum is 0.
 The uncertainty is 30 ps for setup and 8 ps for hold. Every input is
 driven by a ``BUFx4_ASAP7_75t_R``. Every output comes from a register,
@@ -398,10 +447,10 @@ Tcl variable ``pmm_corner`` to ``ss``, ``ff`` or ``tt`` before you read
 them (``ss`` if you do not), and read them again when you change corner.
 Output budgets read that way are stricter than at sign-off. The virtual
 clock captures a setup check at the reference's early arrival without a
-port driver (231.2 ps at SS), where sign-off captures at 265.3 ps. In the
-reading of the fourth pass's views, output setup slack at SS was 57.5 to
-78.5 ps lower on the ``clk`` outputs and 34.8 ps lower on the ``reg_``
-outputs than at sign-off (36.6 to 45.2 ps and 18.1 ps at FF), and part of
+port driver (229.4 ps at SS), where sign-off captures at 263.7 ps. In the
+reading of this database's views, output setup slack at SS was 56.6 to
+77.5 ps lower on the ``clk`` outputs and 35.0 ps lower on the ``reg_``
+outputs than at sign-off (36.3 to 45.3 ps and 18.4 ps at FF), and part of
 that difference was not traced.
 
 Modes and scan
@@ -416,7 +465,7 @@ There are 16 chains, from ``scan_in[k]`` to ``scan_out[k]``, with 16,021
 registers in all. No chain crosses a clock domain, and the eight
 synchronizer stages (both flops of each ``pmm_sync`` and the first two
 stages of each ``pmm_reset_sync``) are on no chain. The table gives the
-chains of the fourth pass's final netlist, as ``make scan-flush`` traced
+chains of this database's final netlist, as ``make scan-flush`` traced
 and measured them.
 
 .. list-table::
@@ -445,7 +494,10 @@ the rising edge. A bit appears on ``scan_out[k]`` after as many edges as
 its chain has registers. Every stage is an ``SDFHx1``, which has only
 ``QN``, so the chain's own inverters decide its polarity, as given in the
 table. ``make scan-flush`` shifts a pattern through every chain of the
-final netlist and checks it, and it passes on the fourth pass.
+final netlist and checks it. On this database it passes on all 16 chains
+in 1,368 cycles, and ``make check-cells`` finds the same chains in the
+routed database, with 0 of the 16,021 scan registers missing and none on
+two chains.
 
 Resets
 ------
@@ -454,7 +506,7 @@ Both resets are active low and asynchronous at the pins. Each is
 synchronized into its own domain in assertion and in release. Hold each
 low for at least 40 ns with both clocks running. The interface document
 (Backing-PMM interface, section "Resets") specifies what each reset does,
-and the table below follows it. On the fourth pass's final netlist the
+and the table below follows it. On this database's final netlist the
 four-state reset simulation finds no unknown control output after reset
 (430 ``clk`` and 51 ``cfg_clk`` cycles).
 

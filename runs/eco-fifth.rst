@@ -159,8 +159,11 @@ strips at tile 17 report 199 markers (45, 45, 84 and 25), mostly
 end-of-line keep-out and spacing on M2 and M3, that the router did not
 report, 133 of them on the horizontal lines y = 55.0 um and y = 97.96 um
 across the die, where the fourth pass's check also put most of its
-markers. Power, IR drop, clocks, exceptions, constrained and sdc had not
-reported either, and the run had given no verdict.
+markers. The power check passed later (its instance table sums to
+99.7 mW at TT, 67.5 mW of it in the macros, as on the fourth pass). So did
+clocks, exceptions, constrained, sdc and IR drop (1.72% on VDD, 2.87% on
+VSS, as on the fourth pass). Only the routing check was still running when
+this was recorded, and the run had given no verdict.
 
 One marker was looked at in the final database. The metal spacing marker
 on net ``_064473_`` at (54.095, 97.956) to (54.103, 97.974) um on M2 is the

@@ -57,7 +57,7 @@ Figures from the fakeram views, which are typical only, are estimates.
 | Setup | 0 | met: +5.2 ps at SS in `func` (from `g_bank[3].bank.s2_forward[3]`, the fourth pass's worst path at -13.5 ps); +230.5 ps at TT, +299.0 ps at FF; `shift` +886.8 ps at SS | fifth pass with ECO, sign-off `slack` |
 | Hold, 8 ps uncertainty | 0 | met at SS, FF and TT in both modes; worst +4.6 ps at FF, into a 64x28 macro's pin | fifth pass with ECO, sign-off `slack` |
 | Slew and capacitance | 0.32 ns, Liberty capacitance | met: worst 0.284 ns at SS | fifth pass with ECO, sign-off `electrical` |
-| Clock-pin slew | 60 ps at TT | met | fourth pass, sign-off `clocks` (not yet reported by the fifth pass's run) |
+| Clock-pin slew | 60 ps at TT | met | fifth pass with ECO, sign-off `clocks` |
 | Clock insertion delay | at most 350 ps to every sink | 315.6 ps at SS and 235.0 ps at FF, flops; macros at most 309.9 ps at SS (fourth pass 326.3 ps) | fifth pass with ECO, `runs/clock-report.txt` |
 | Clock skew | at most 80 ps | 75.7 ps at SS, 71.9 ps at FF (fourth pass: 84.3 ps at SS, a miss) | fifth pass with ECO, `runs/clock-report.txt` |
 | Hold buffers | under 10% of cell area | 4,541 cells, 2.45% | fifth pass with ECO, `make check-cells` |
@@ -67,8 +67,8 @@ Figures from the fakeram views, which are typical only, are estimates.
 | Routing | no marker | 0 router markers after the ECO stage's route; sign-off's routing check had not finished, and its first four strips report 199 markers, 133 of them on two lines across the die (see `signoff/pending`) | fifth pass with ECO |
 | DRC and LVS | no error beyond a stock block's | both pass | fifth pass with ECO, sign-off `drc`, `lvs` |
 | Antennas | no violation | not applicable: the kit's LEFs carry no antenna rules, so the flow runs no antenna repair and sign-off's antenna check has nothing to judge | fourth pass |
-| Power | measured on the workload | the power check passes; its instance table sums to 99.7 mW at TT, macros included (121.3 mW in the second pass's report) | fourth pass, sign-off `power` |
-| Static IR drop | at most 3% per rail | 1.72% on VDD, 2.87% on VSS (grid C11) | fourth pass, sign-off `ir` |
+| Power | measured on the workload | the power check passes; its instance table sums to 99.7 mW at TT, 67.5 mW of it in the macros (estimates, from the typical-only fakeram views; 121.3 mW in the second pass's report) | fifth pass with ECO, sign-off `power` |
+| Static IR drop | at most 3% per rail | 1.72% on VDD, 2.87% on VSS (grid C11) | fifth pass with ECO, sign-off `ir` |
 | Scan chains | 16 | 16, with 1,063 or 1,064 `clk` registers on chains 0 to 14 and 62 `cfg_clk` registers on chain 15 | fifth pass with ECO, `make check-cells` |
 | Four-state reset | no unknown control output after reset | none on the synthesized and final netlists (430 `clk` and 51 `cfg_clk` cycles); scan flush of the 16 chains (16,021 registers, 1,368 cycles) passes | fifth pass with ECO, `make reset-sim`, `make reset-sim-final`, `make scan-flush` |
 
@@ -100,12 +100,11 @@ models, the RTL of every unit at full size, the testbench (twelve runs, all
 passing, with coverage and mutants over their bars), constraints for both
 modes, the flow to the GDS with the ECO stage, and on the fifth pass with
 the ECO stage the final netlist's match with the RTL, setup, hold, slew and
-capacitance, DRC and LVS (sign-off), and the project's own checks (scan
+capacitance, clock-pin slew, power, static IR drop, DRC and LVS (sign-off), and the project's own checks (scan
 flush, four-state reset simulation, outline and utilization, clock report
 per sink class, hold-buffer and SLVT shares, scan chains). Each own check
 is seen to fail on its bad input from `tests/cases/` (`make checks-bad`,
-last run on the fifth pass without the ECO stage at commit 598c62e). Static
-IR drop and clock-pin slew were last met on the fourth pass. The hand-off
+last run on the fifth pass without the ECO stage at commit 598c62e). The hand-off
 views were built by `make views` from the fifth pass with the ECO stage
 and read back once as a top would read them (`runs/views.rst`).
 
@@ -123,8 +122,8 @@ Open (each miss has its row in `signoff/pending`):
   fourth pass. Their cause is not known.
 - No whole sign-off run has given a verdict since the second pass, and the
   last row in `runs/signoff.csv` is still that pass's. The run on the fifth
-  pass with the ECO stage was still in its routing, power and IR checks
-  when this was written.
+  pass with the ECO stage was still in its routing check, its last, when
+  this was written.
 - Build time: a `make signoff` from an empty build folder takes about
   6.5 hours to the GDS and over 2.5 hours of sign-off on this machine,
   so one such run has not yet been made.
@@ -132,10 +131,10 @@ Open (each miss has its row in `signoff/pending`):
   count or the allocator's page decay: the router keeps each batch of
   workers until the batch ends (`runs/route-memory.rst`). It fits the
   machine's 48 GiB with nothing else running, but not the 40 GB target.
-- The hand-off views' models read a hold miss of -3.4 ps at FF on
-  `scan_in[13]` at a top, where the block's own timing reads +2.8 ps, and
-  their `reg_` output hold reads up to 23.6 ps better than the block's
-  (`runs/views.rst`).
+- The hand-off views' models read `reg_` output hold up to 23.6 ps better
+  than the block's own timing at SS (`runs/views.rst`). The false hold
+  miss on `scan_in[13]` that the fourth pass's models read is gone, since
+  the ECO stage's hold repair buffered that input.
 - `make model` takes 130 s and about 255 s for its two models, close to the
   five-minute limit on a busy machine.
 
