@@ -154,12 +154,13 @@ passed: lock, design, size, bench, structure, coverage, equiv, mutants,
 gatesim (24 of 24), lvs, grid, drc, rtl (7 of 7), crossings, placement,
 parasitics, macros and corners.
 
-Not finished when this was recorded: the routing check, whose first four
-strips at tile 17 report 199 markers (45, 45, 84 and 25), mostly
-end-of-line keep-out and spacing on M2 and M3, that the router did not
-report, 133 of them on the horizontal lines y = 55.0 um and y = 97.96 um
-across the die, where the fourth pass's check also put most of its
-markers. The power check passed later (its instance table sums to
+Not finished when this was recorded: the routing check. Its first tiling
+(tile 17, six strips) reports 294 markers (45, 45, 84, 25, 16 and 79),
+mostly end-of-line keep-out and spacing on M2 and M3, that the router did
+not report, 166 of them on the horizontal lines y = 55.0 um and
+y = 97.96 um across the die, where the fourth pass's check also put most
+of its markers. The first two strips of its second tiling (tile 21.3)
+report 9 and 31 markers, none on those two lines. The power check passed later (its instance table sums to
 99.7 mW at TT, 67.5 mW of it in the macros, as on the fourth pass). So did
 clocks, exceptions, constrained, sdc and IR drop (1.72% on VDD, 2.87% on
 VSS, as on the fourth pass). Only the routing check was still running when

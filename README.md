@@ -28,7 +28,7 @@ on it at commit a8ae531. Every project check passed, and the sign-off
 checks that had finished when this was written passed, setup (+5.2 ps at
 SS) and slew among them. Slack and electrical failed only on their stale
 pending rows, which are removed. The routing check had not finished, and
-its first strips report markers that the router does not see, so routing
+its strips report markers that the router does not see, so routing
 stays open (`signoff/pending`). The run had not reached its verdict when
 this was written, so `runs/signoff.csv` still holds the second pass's row.
 
@@ -64,7 +64,7 @@ Figures from the fakeram views, which are typical only, are estimates.
 | SLVT cells | at most 32% | 0.70% | fifth pass with ECO, `make check-cells` |
 | Outline and utilization | 1.4:1 at 52%, die at most 64,000 um2 | 292.57 x 208.98 um core (1.400:1), 51.3%, die 63,327 um2 | fifth pass with ECO, `make check-outline` |
 | Global-route overflow | 0 | 0 (27.05% of the M2 to M7 tracks) | fifth pass |
-| Routing | no marker | 0 router markers after the ECO stage's route; sign-off's routing check had not finished, and its first four strips report 199 markers, 133 of them on two lines across the die (see `signoff/pending`) | fifth pass with ECO |
+| Routing | no marker | 0 router markers after the ECO stage's route; sign-off's routing check had not finished: its first tiling reports 294 markers, 166 of them on two lines across the die, and its second tiling, in its first two strips, 40 others and none on those lines (see `signoff/pending`) | fifth pass with ECO |
 | DRC and LVS | no error beyond a stock block's | both pass | fifth pass with ECO, sign-off `drc`, `lvs` |
 | Antennas | no violation | not applicable: the kit's LEFs carry no antenna rules, so the flow runs no antenna repair and sign-off's antenna check has nothing to judge | fourth pass |
 | Power | measured on the workload | the power check passes; its instance table sums to 99.7 mW at TT, 67.5 mW of it in the macros (estimates, from the typical-only fakeram views; 121.3 mW in the second pass's report) | fifth pass with ECO, sign-off `power` |
@@ -116,10 +116,11 @@ d623895 is the first, and 21b694b (the tracker's local init_done) and
 Open (each miss has its row in `signoff/pending`):
 
 - Routing: sign-off's routing check has not finished on any pass since
-  the second. On the fifth pass with the ECO stage its first four strips
-  report 199 markers that the detailed router does not see, 133 of them on
-  two horizontal lines across the die (y = 55.0 um and 97.96 um), as on the
-  fourth pass. Their cause is not known.
+  the second. On the fifth pass with the ECO stage its first tiling
+  reports 294 markers that the detailed router does not see, 166 of them
+  on two horizontal lines across the die (y = 55.0 um and 97.96 um), as on
+  the fourth pass. The first two strips of its second tiling report 40,
+  none on those lines. Their cause is not known.
 - No whole sign-off run has given a verdict since the second pass, and the
   last row in `runs/signoff.csv` is still that pass's. The run on the fifth
   pass with the ECO stage was still in its routing check, its last, when
