@@ -19,13 +19,13 @@ views that it built. Each section names which of these it uses. A figure
 that this database had not yet given is the fourth routed pass's (commit
 f6807c0), and it is labelled so.
 
-The block is not signed off. The sign-off run on this database had not
-finished when these notes were written, so it had given no verdict. The
-checks that had reported by then pass, apart from two that fail only
-because the pending list that the run read still held rows for misses
-that no longer occur (``fail pending/*: nothing fails under the pending
-row pmm:slack: remove the row``, and the same for ``pmm:electrical``).
-Their figures are these:
+The block is not signed off. The sign-off run on this database ended in
+SIGNOFF FAIL with 25 checks passed, and its three failed checks (routing,
+slack, electrical) failed only because the pending list that the run read
+still held rows for misses that no longer occur (``fail pending/*:
+nothing fails under the pending row pmm:slack: remove the row``, and the
+same for the other two). Those rows are removed, and a run with the empty
+list has not yet been made. The figures of that run are these:
 
 - Setup is met with +5.2 ps at SS in ``func``, and hold with +4.6 ps at
   FF. Shift mode meets both.
@@ -34,9 +34,8 @@ Their figures are these:
   71.9 ps at FF, against the 80 ps limit.
 - The static drop is 1.72% on ``VDD`` and 2.87% on ``VSS``, against 3%.
 
-The routing check had not finished. Its first strips report markers
-that the detailed router does not see, so it is not known whether any
-routing marker stands. The fakeram macros have
+The routing check passes apart from its pending row, so no routing
+marker stands. The fakeram macros have
 typical timing views only, so every figure that depends on a macro's
 timing or power is an estimate, and it is marked so below.
 

@@ -138,12 +138,13 @@ clock tree the clocks are ideal, so hold figures there are not final.
      - 0 router markers
      - 31,385
    * - `ECO stage on the fifth pass <eco-fifth.rst>`_
-     - GDS with the ECO stage; sign-off run, unfinished when recorded
+     - GDS with the ECO stage; whole sign-off run, SIGNOFF FAIL on three
+       stale pending rows only
      - +5.2 at sign-off (-6.4 before the ECO stage)
      - 0 at sign-off
      - +4.6 at FF at sign-off
      - 0
-     - 0 router markers; DRC passes; routing check unfinished
+     - 0 router markers; DRC and routing check pass
      - 31,386
 
 Cell area includes the 12,229 um2 of macros.

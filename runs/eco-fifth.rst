@@ -154,17 +154,26 @@ passed: lock, design, size, bench, structure, coverage, equiv, mutants,
 gatesim (24 of 24), lvs, grid, drc, rtl (7 of 7), crossings, placement,
 parasitics, macros and corners.
 
-Not finished when this was recorded: the routing check. Its first tiling
-(tile 17, six strips) reports 294 markers (45, 45, 84, 25, 16 and 79),
-mostly end-of-line keep-out and spacing on M2 and M3, that the router did
-not report, 166 of them on the horizontal lines y = 55.0 um and
-y = 97.96 um across the die, where the fourth pass's check also put most
-of its markers. The first two strips of its second tiling (tile 21.3)
-report 9 and 31 markers, none on those two lines. The power check passed later (its instance table sums to
-99.7 mW at TT, 67.5 mW of it in the macros, as on the fourth pass). So did
-clocks, exceptions, constrained, sdc and IR drop (1.72% on VDD, 2.87% on
-VSS, as on the fourth pass). Only the routing check was still running when
-this was recorded, and the run had given no verdict.
+The routing check ran two tilings. Its first (tile 17, six strips)
+reported 294 markers (45, 45, 84, 25, 16 and 79), mostly end-of-line
+keep-out and spacing on M2 and M3, that the router did not report, 166 of
+them on the horizontal lines y = 55.0 um and y = 97.96 um across the die,
+where the fourth pass's check also put most of its markers. Its second
+(tile 21.3, six strips) reported 83 (9, 31, 10, 5, 17 and 11), none on
+those lines. The check then passed apart from its pending row, so no marker
+stood.
+
+The run ended at 18:12::
+
+    FAIL  routing      6 of 7 items passed, 8946 s
+            fail pending/*: nothing fails under the pending row pmm:routing: remove the row
+    SIGNOFF FAIL pmm (not signed off): 25 passed; failed: routing, slack, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Each of the three failed checks failed only on its own pending row. The
+rows are removed, which leaves ``signoff/pending`` empty, and the run's
+figures are in ``runs/signoff.csv`` (``--record``). The power check's own
+figure there is 121.9 mW. A run with the empty pending list has not been
+made, so the block is not signed off.
 
 One marker was looked at in the final database. The metal spacing marker
 on net ``_064473_`` at (54.095, 97.956) to (54.103, 97.974) um on M2 is the

@@ -492,14 +492,12 @@ What was not checked
 - The macros' views are typical only, so every arc through a macro, and
   the macros' clock arrivals, are estimates.
 - The fifth pass with the ECO stage is not signed off. Its sign-off run
-  had not finished when this record was written. Its timing gives setup
-  +5.2 ps at SS and hold +4.6 ps at FF in functional mode, and the worst
-  slew is 0.284 ns against 0.32 ns. The slack and electrical checks still
-  read FAIL, each only with one line of this form::
+  ended in SIGNOFF FAIL, with routing, slack and electrical failing only on
+  their stale pending rows, each with one line of this form::
 
       fail pending/*: nothing fails under the pending row pmm:slack: remove the row
 
-  The block's clock report gives 75.7 ps of skew at SS and 71.9 ps at FF
-  against the 80 ps limit. The power and IR checks had passed, and the
-  routing check had not finished (its first strips report markers that the
-  detailed router does not see).
+  Its timing gives setup +5.2 ps at SS and hold +4.6 ps at FF in
+  functional mode, and the worst slew is 0.284 ns against 0.32 ns. The
+  block's clock report gives 75.7 ps of skew at SS and 71.9 ps at FF
+  against the 80 ps limit.

@@ -18,19 +18,22 @@ lower supply straps: the free-stack macros at the north edge, the record
 banks across the middle, the register files along the south edge and the
 tracker's two 64x28 macros in the north-west corner.
 
-The design is **not signed off**. The candidate is the fifth pass with
-the ECO stage (`runs/eco-fifth.rst`): the fifth pass's routed database
+The design is **not signed off**: no sign-off run has yet ended in
+SIGNOFF PASS. The candidate is the fifth pass with the ECO stage
+(`runs/eco-fifth.rst`): the fifth pass's routed database
 (`runs/route-fifth.rst`, RTL of commit 8be1e9e) taken through the ECO
 stage, which commit a8ae531 made part of the default build. Every stage's
 inputs up to the detailed route are unchanged from commit 029a59b, so the
 build folder kept those stages by their content hashes. `make signoff` ran
-on it at commit a8ae531. Every project check passed, and the sign-off
-checks that had finished when this was written passed, setup (+5.2 ps at
-SS) and slew among them. Slack and electrical failed only on their stale
-pending rows, which are removed. The routing check had not finished, and
-its strips report markers that the router does not see, so routing
-stays open (`signoff/pending`). The run had not reached its verdict when
-this was written, so `runs/signoff.csv` still holds the second pass's row.
+on it at commit a8ae531 (15:47 to 18:12 for the sign-off run) and every
+project check passed. The sign-off run ended in SIGNOFF FAIL with 25
+checks passed and three failed (routing, slack, electrical), and each of
+the three failed only on its own pending row, which the run reported as
+`nothing fails under the pending row ...: remove the row`. Those rows are
+removed, so `signoff/pending` is empty. A sign-off run with the empty list
+has not yet been made, and until one ends in SIGNOFF PASS the block stays
+not signed off. The figures of the run at commit a8ae531 are in
+`runs/signoff.csv`.
 
 ## Targets and results
 
@@ -38,9 +41,7 @@ Testbench figures are from commit 83ef62e (Verilator, twelve runs); the
 sign-off run of the fifth pass with the ECO stage repeated them on commit
 a8ae531, whose RTL is that of 8be1e9e. Figures marked fifth pass with ECO
 are from that run and from the project's own checks on the same database.
-Figures marked fourth pass are from the fourth pass (commit f6807c0,
-`runs/route-fourth.rst`), for the checks that the fifth pass's run had not
-finished. Timing is at SS with the locked uncertainties and 5% derates.
+Timing is at SS with the locked uncertainties and 5% derates.
 Figures from the fakeram views, which are typical only, are estimates.
 
 | Target | Limit | Measured | Source |
@@ -64,7 +65,7 @@ Figures from the fakeram views, which are typical only, are estimates.
 | SLVT cells | at most 32% | 0.70% | fifth pass with ECO, `make check-cells` |
 | Outline and utilization | 1.4:1 at 52%, die at most 64,000 um2 | 292.57 x 208.98 um core (1.400:1), 51.3%, die 63,327 um2 | fifth pass with ECO, `make check-outline` |
 | Global-route overflow | 0 | 0 (27.05% of the M2 to M7 tracks) | fifth pass |
-| Routing | no marker | 0 router markers after the ECO stage's route; sign-off's routing check had not finished: its first tiling reports 294 markers, 166 of them on two lines across the die, and its second tiling, in its first two strips, 40 others and none on those lines (see `signoff/pending`) | fifth pass with ECO |
+| Routing | no marker | 0 router markers after the ECO stage's route; sign-off's routing check passes apart from its stale pending row (its two tilings reported 294 and 83 markers that the router did not see, and none stood) | fifth pass with ECO, sign-off `routing` |
 | DRC and LVS | no error beyond a stock block's | both pass | fifth pass with ECO, sign-off `drc`, `lvs` |
 | Antennas | no violation | not applicable: the kit's LEFs carry no antenna rules, so the flow runs no antenna repair and sign-off's antenna check has nothing to judge | fourth pass |
 | Power | measured on the workload | the power check passes; its instance table sums to 99.7 mW at TT, 67.5 mW of it in the macros (estimates, from the typical-only fakeram views; 121.3 mW in the second pass's report) | fifth pass with ECO, sign-off `power` |
@@ -100,7 +101,8 @@ models, the RTL of every unit at full size, the testbench (twelve runs, all
 passing, with coverage and mutants over their bars), constraints for both
 modes, the flow to the GDS with the ECO stage, and on the fifth pass with
 the ECO stage the final netlist's match with the RTL, setup, hold, slew and
-capacitance, clock-pin slew, power, static IR drop, DRC and LVS (sign-off), and the project's own checks (scan
+capacitance, clock-pin slew, power, static IR drop, routing, DRC and LVS
+(sign-off, each passing apart from a stale pending row), and the project's own checks (scan
 flush, four-state reset simulation, outline and utilization, clock report
 per sink class, hold-buffer and SLVT shares, scan chains). Each own check
 is seen to fail on its bad input from `tests/cases/` (`make checks-bad`,
@@ -113,20 +115,13 @@ The RTL is frozen at commit f600b4a. A later RTL change gives its reason
 d623895 is the first, and 21b694b (the tracker's local init_done) and
 8be1e9e (the ranking registers) follow.
 
-Open (each miss has its row in `signoff/pending`):
+Open:
 
-- Routing: sign-off's routing check has not finished on any pass since
-  the second. On the fifth pass with the ECO stage its first tiling
-  reports 294 markers that the detailed router does not see, 166 of them
-  on two horizontal lines across the die (y = 55.0 um and 97.96 um), as on
-  the fourth pass. The first two strips of its second tiling report 40,
-  none on those lines. Their cause is not known.
-- No whole sign-off run has given a verdict since the second pass, and the
-  last row in `runs/signoff.csv` is still that pass's. The run on the fifth
-  pass with the ECO stage was still in its routing check, its last, when
-  this was written.
+- A sign-off run with the empty pending list, which is what SIGNOFF PASS
+  needs. The run at commit a8ae531 failed only on its three stale pending
+  rows.
 - Build time: a `make signoff` from an empty build folder takes about
-  6.5 hours to the GDS and over 2.5 hours of sign-off on this machine,
+  6.5 hours to the GDS and about 2.5 hours of sign-off on this machine,
   so one such run has not yet been made.
 - Detailed routing peaks at about 46 GB on this die whatever the thread
   count or the allocator's page decay: the router keeps each batch of
