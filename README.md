@@ -52,7 +52,7 @@ Figures from the fakeram views, which are typical only, are estimates.
 | Retire to free-list push | at most 7 cycles | 6 | testbench `test=workload` |
 | Coverage | 90% of lines and branches | 99.4% of lines, 98.8% of branches | `signoff --only coverage` |
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | `signoff --only mutants` |
-| Cells | about 50,000 (estimate) | 117,098 logic cells and 16,029 flops at `MACROTILES` 32, 2.3 times the estimate (by unit below) | fourth pass, synthesis |
+| Cells | about 50,000 (estimate) | 117,098 logic cells and 16,029 flops at `MACROTILES` 32, 2.3 times the estimate (by unit below) | fourth pass's synthesis, which the fifth pass kept by its content hash |
 | Final netlist against RTL | match | passes: 50,165 of 51,056 compare points by proof, 891 (the `err_tiles` counts among them) over 20,000 random cycles, with `scan_en` at 0 | fifth pass with ECO, sign-off `rtl` |
 | Gate simulation | every run | 24 of 24 (synthesized and final netlists) | fifth pass with ECO, sign-off `gatesim` |
 | Setup | 0 | met: +5.2 ps at SS in `func` (from `g_bank[3].bank.s2_forward[3]`, the fourth pass's worst path at -13.5 ps); +230.5 ps at TT, +299.0 ps at FF; `shift` +886.8 ps at SS | fifth pass with ECO, sign-off `slack` |
@@ -67,7 +67,7 @@ Figures from the fakeram views, which are typical only, are estimates.
 | Global-route overflow | 0 | 0 (27.05% of the M2 to M7 tracks) | fifth pass |
 | Routing | no marker | 0 router markers after the ECO stage's route; sign-off's routing check passes apart from its stale pending row (its two tilings reported 294 and 83 markers that the router did not see, and none stood) | fifth pass with ECO, sign-off `routing` |
 | DRC and LVS | no error beyond a stock block's | both pass | fifth pass with ECO, sign-off `drc`, `lvs` |
-| Antennas | no violation | not applicable: the kit's LEFs carry no antenna rules, so the flow runs no antenna repair and sign-off's antenna check has nothing to judge | fourth pass |
+| Antennas | no violation | not applicable: the kit's LEFs carry no antenna rules, so the flow runs no antenna repair and sign-off's antenna check has nothing to judge | fifth pass with ECO, sign-off `antenna` |
 | Power | measured on the workload | the power check passes; its instance table sums to 99.7 mW at TT, 67.5 mW of it in the macros (estimates, from the typical-only fakeram views; 121.3 mW in the second pass's report) | fifth pass with ECO, sign-off `power` |
 | Static IR drop | at most 3% per rail | 1.72% on VDD, 2.87% on VSS (grid C11) | fifth pass with ECO, sign-off `ir` |
 | Scan chains | 16 | 16, with 1,063 or 1,064 `clk` registers on chains 0 to 14 and 62 `cfg_clk` registers on chain 15 | fifth pass with ECO, `make check-cells` |
