@@ -19,13 +19,11 @@ views that it built. Each section names which of these it uses. A figure
 that this database had not yet given is the fourth routed pass's (commit
 f6807c0), and it is labelled so.
 
-The block is not signed off. The sign-off run on this database ended in
-SIGNOFF FAIL with 25 checks passed, and its three failed checks (routing,
-slack, electrical) failed only because the pending list that the run read
-still held rows for misses that no longer occur (``fail pending/*:
-nothing fails under the pending row pmm:slack: remove the row``, and the
-same for the other two). Those rows are removed, and a run with the empty
-list has not yet been made. The figures of that run are these:
+The block is signed off on this database: ``make signoff`` at commit
+ea71b58 ended in SIGNOFF PASS for ``pmm`` with an empty pending list, and
+the project's own checks passed beside it. The run at commit a8ae531 on the
+same database had given the same figures and failed only on pending rows
+that no longer matched a miss. The figures of the passing run are these:
 
 - Setup is met with +5.2 ps at SS in ``func``, and hold with +4.6 ps at
   FF. Shift mode meets both.
@@ -34,8 +32,7 @@ list has not yet been made. The figures of that run are these:
   71.9 ps at FF, against the 80 ps limit.
 - The static drop is 1.72% on ``VDD`` and 2.87% on ``VSS``, against 3%.
 
-The routing check passes apart from its pending row, so no routing
-marker stands. The fakeram macros have
+The routing check passes with 0 violations, 0 opens and 0 shorts. The fakeram macros have
 typical timing views only, so every figure that depends on a macro's
 timing or power is an estimate, and it is marked so below.
 
@@ -259,9 +256,12 @@ the specification (Supply drop budget). Your chip's own drop adds to the
 block's, so the block's share must be counted against the chip's total.
 
 On the testbench's sustained workload (6,898 ns at TT, 800 MHz) the block
-draws 99.7 mW. This is the sum of the instance table that the sign-off
-power check wrote on this database, which passed but gives no total of its
-own. The fourth routed pass's table gave the same 99.7 mW. It is an
+draws 99.7 mW from its instances' Liberty views. This is the sum of the
+instance table that the sign-off power check wrote on this database (87.0
+mW internal, 9.6 mW switching, 3.1 mW leakage). The check's own total,
+121.9 mW, adds the 22.2 mW that the limits give the 22 macros on top of
+their views (4 x 2.0, 8 x 1.2, 8 x 0.5 and 2 x 0.3 mW); plan the supply
+for that total. The fourth routed pass's table gave the same 99.7 mW. It is an
 estimate because the macros' power comes from their typical fakeram views,
 and the eight 32x46 register files alone draw 35.5 mW of it. The table
 below groups the instances by cell class. Macros are the 22 fakeram

@@ -138,8 +138,9 @@ clock tree the clocks are ideal, so hold figures there are not final.
      - 0 router markers
      - 31,385
    * - `ECO stage on the fifth pass <eco-fifth.rst>`_
-     - GDS with the ECO stage; whole sign-off run, SIGNOFF FAIL on three
-       stale pending rows only
+     - GDS with the ECO stage; whole sign-off runs: SIGNOFF FAIL at
+       a8ae531 on three stale pending rows only, then SIGNOFF PASS at
+       ea71b58 with the empty pending list
      - +5.2 at sign-off (-6.4 before the ECO stage)
      - 0 at sign-off
      - +4.6 at FF at sign-off

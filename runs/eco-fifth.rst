@@ -23,7 +23,13 @@ Changes to the stage
   first and reads the SPEF over them, so unchanged nets keep their
   extracted parasitics and a changed net gets a Steiner estimate. Before
   the repair, ``report_parasitic_annotation`` found 267 drivers without
-  extracted parasitics; these keep the placement estimate.
+  extracted parasitics; these keep the placement estimate. In the final
+  database each of them drives nothing: 128 unused read-data bits of the
+  free stacks' 256x128 macros (their nets hold only the driver), 120 of
+  the clock tree's dummy loads (``clkload*/Y``, no net) and the 19 unread
+  inputs ``reg_wdata[13]`` to ``reg_wdata[31]`` (no load, no wire), read by
+  ``report_parasitic_annotation -report_unannotated`` and the database's
+  nets on the SS parasitics of the views.
 - **Setup margin 10 ps** (was 5), since the changed nets are routed after
   the repair and the estimate of a rerouted net can be short.
 - **Clock nets on M5 to M7**, as in the global route stage.
@@ -172,8 +178,11 @@ The run ended at 18:12::
 Each of the three failed checks failed only on its own pending row. The
 rows are removed, which leaves ``signoff/pending`` empty, and the run's
 figures are in ``runs/signoff.csv`` (``--record``). The power check's own
-figure there is 121.9 mW. A run with the empty pending list has not been
-made, so the block is not signed off.
+figure there is 121.9 mW: the instances' own power of 99.7 mW (87.0 mW
+internal, 9.6 mW switching, 3.1 mW leakage) and the 22.2 mW that the
+limits' ``power.macro_mw`` adds for the 22 macros (4 x 2.0, 8 x 1.2,
+8 x 0.5 and 2 x 0.3 mW); the check's ``macro_power_mw`` of 89.7 mW is the
+67.5 mW of their Liberty views plus those 22.2 mW.
 
 One marker was looked at in the final database. The metal spacing marker
 on net ``_064473_`` at (54.095, 97.956) to (54.103, 97.974) um on M2 is the
@@ -184,3 +193,32 @@ same net (x = 54.072 to 54.126 um, on the track at the top of row
 of net ``_120462_`` on the other line (y = 55.0 um) has the same
 ``VIA12``-``VIA23`` stack on a short M2 wire. What sets these two lines
 apart from the rest of the die was not found.
+
+Sign-off run with the empty pending list
+----------------------------------------
+
+``make signoff SIGNOFF_ARGS="--record -j 12"`` at commit ea71b58, in the
+same build folder. Between commits a8ae531 and ea71b58 only documents,
+``runs/`` and ``signoff/pending`` changed, so every stage was kept by its
+content hash, and make went straight to the supply sources, the sign-off
+run and the project's own checks. The sign-off run took 18:59 to 21:22 on
+2026-12-25 (the routing check 8,546 s of it), beside the own checks and a
+build from an empty folder that ran at lower priority; the lowest free
+memory, sampled every 30 s, was 11.9 GB. It ended::
+
+    PASS  routing      6 of 6 items passed, 8546 s
+            note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        5 of 5 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS pmm: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every figure it wrote to ``runs/signoff.csv`` equals the run at a8ae531
+(the file did not change): setup +5.2 ps, hold +4.6 ps, 121.9 mW,
+1,188,199 um of wire. The routing check found 0 violations, 0 opens of
+141,201 signal nets and 0 shorts. The project's own checks beside it all
+passed (scan flush of 16 chains and 16,021 registers in 1,368 cycles,
+reset simulation of the synthesized and final netlists, outline 1.400:1 at
+51.3%, clock report, cell shares) and the hand-off views were up to date.
+This is the block's first SIGNOFF PASS.

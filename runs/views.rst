@@ -15,8 +15,9 @@ corner. The reading was compared with the timing of the same sign-off run.
 Every figure below is from that one reading, from the views themselves or
 from that run's files. The views of the fourth routed pass were read the
 same way, and where a figure changed from that reading the change is
-given. The database is not signed off, and the views carry its figures as
-they are.
+given. The database was signed off after this reading (SIGNOFF PASS at
+commit ea71b58, on the same database and with the same figures as the run
+at a8ae531), and the views carry its figures as they are.
 
 You can redo the reading from the project's root once the views and the
 sign-off run's timing exist, with both named by their folders::
@@ -436,7 +437,11 @@ files show them:
 The models' sessions report 267 drivers without parasitics at each corner
 (``Found 267 unannotated drivers``), as in the fourth pass. The ECO stage
 found the same count before its repair. They were not traced in this
-reading.
+reading; a later session on the same database and SS parasitics
+(``report_parasitic_annotation -report_unannotated``) found that each of
+them drives nothing: 128 unused read-data bits of the 256x128 macros, 120
+dummy clock loads and the 19 unread inputs ``reg_wdata[13]`` to
+``reg_wdata[31]``.
 
 Changes from the fourth pass's reading
 --------------------------------------
@@ -491,13 +496,11 @@ What was not checked
 - Flat timing of the netlist with the parasitics at a top was not run.
 - The macros' views are typical only, so every arc through a macro, and
   the macros' clock arrivals, are estimates.
-- The fifth pass with the ECO stage is not signed off. Its sign-off run
-  ended in SIGNOFF FAIL, with routing, slack and electrical failing only on
-  their stale pending rows, each with one line of this form::
-
-      fail pending/*: nothing fails under the pending row pmm:slack: remove the row
-
-  Its timing gives setup +5.2 ps at SS and hold +4.6 ps at FF in
+- At the time of this reading the fifth pass with the ECO stage was not
+  signed off: its sign-off run at commit a8ae531 ended in SIGNOFF FAIL, with
+  routing, slack and electrical failing only on their stale pending rows.
+  The run at commit ea71b58 then ended in SIGNOFF PASS with the same
+  figures. Its timing gives setup +5.2 ps at SS and hold +4.6 ps at FF in
   functional mode, and the worst slew is 0.284 ns against 0.32 ns. The
   block's clock report gives 75.7 ps of skew at SS and 71.9 ps at FF
   against the 80 ps limit.

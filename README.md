@@ -18,29 +18,32 @@ lower supply straps: the free-stack macros at the north edge, the record
 banks across the middle, the register files along the south edge and the
 tracker's two 64x28 macros in the north-west corner.
 
-The design is **not signed off**: no sign-off run has yet ended in
-SIGNOFF PASS. The candidate is the fifth pass with the ECO stage
-(`runs/eco-fifth.rst`): the fifth pass's routed database
-(`runs/route-fifth.rst`, RTL of commit 8be1e9e) taken through the ECO
-stage, which commit a8ae531 made part of the default build. Every stage's
-inputs up to the detailed route are unchanged from commit 029a59b, so the
-build folder kept those stages by their content hashes. `make signoff` ran
-on it at commit a8ae531 (15:47 to 18:12 for the sign-off run) and every
-project check passed. The sign-off run ended in SIGNOFF FAIL with 25
-checks passed and three failed (routing, slack, electrical), and each of
-the three failed only on its own pending row, which the run reported as
-`nothing fails under the pending row ...: remove the row`. Those rows are
-removed, so `signoff/pending` is empty. A sign-off run with the empty list
-has not yet been made, and until one ends in SIGNOFF PASS the block stays
-not signed off. The figures of the run at commit a8ae531 are in
-`runs/signoff.csv`.
+The design is **signed off**: `make signoff` at commit ea71b58 ended in
+SIGNOFF PASS for `pmm` (28 checks passed; frozen, antenna, rebuilt,
+levels, faults and record not applicable), and every project check and
+the hand-off views passed beside it. The signed-off database is the fifth
+pass with the ECO stage (`runs/eco-fifth.rst`): the fifth pass's routed
+database (`runs/route-fifth.rst`, RTL of commit 8be1e9e) taken through the
+ECO stage, which commit a8ae531 made part of the default build. Every
+stage's inputs from synthesis to the GDS are unchanged from commit a8ae531
+to ea71b58 (only documents, `runs/` and `signoff/pending` changed), so the
+build folder kept every stage by its content hashes, and the run at ea71b58
+judged the same database as the run at a8ae531. Its sign-off run took
+18:59 to 21:22 on 2026-12-25, with `signoff/pending` empty, and recorded
+the same figures in `runs/signoff.csv` as the run at a8ae531.
+
+That build folder was filled over several sessions. A `make signoff` from a
+clean checkout into an empty build folder (the release run) has not yet
+ended: see Closed and open.
 
 ## Targets and results
 
 Testbench figures are from commit 83ef62e (Verilator, twelve runs); the
-sign-off run of the fifth pass with the ECO stage repeated them on commit
-a8ae531, whose RTL is that of 8be1e9e. Figures marked fifth pass with ECO
-are from that run and from the project's own checks on the same database.
+sign-off runs of the fifth pass with the ECO stage repeated them on commits
+a8ae531 and ea71b58, whose RTL is that of 8be1e9e. Figures marked fifth pass
+with ECO are from the run at ea71b58 (SIGNOFF PASS) and from the project's
+own checks beside it; the run at a8ae531 gave the same figures on the same
+database.
 Timing is at SS with the locked uncertainties and 5% derates.
 Figures from the fakeram views, which are typical only, are estimates.
 
@@ -65,10 +68,10 @@ Figures from the fakeram views, which are typical only, are estimates.
 | SLVT cells | at most 32% | 0.70% | fifth pass with ECO, `make check-cells` |
 | Outline and utilization | 1.4:1 at 52%, die at most 64,000 um2 | 292.57 x 208.98 um core (1.400:1), 51.3%, die 63,327 um2 | fifth pass with ECO, `make check-outline` |
 | Global-route overflow | 0 | 0 (27.05% of the M2 to M7 tracks) | fifth pass |
-| Routing | no marker | 0 router markers after the ECO stage's route; sign-off's routing check passes apart from its stale pending row (its two tilings reported 294 and 83 markers that the router did not see, and none stood) | fifth pass with ECO, sign-off `routing` |
+| Routing | no marker | 0 router markers after the ECO stage's route; sign-off's routing check passes (0 violations, 0 opens of 141,201 signal nets, 0 shorts) | fifth pass with ECO, sign-off `routing` |
 | DRC and LVS | no error beyond a stock block's | both pass | fifth pass with ECO, sign-off `drc`, `lvs` |
 | Antennas | no violation | not applicable: the kit's LEFs carry no antenna rules, so the flow runs no antenna repair and sign-off's antenna check has nothing to judge | fifth pass with ECO, sign-off `antenna` |
-| Power | measured on the workload | the power check passes; its instance table sums to 99.7 mW at TT, 67.5 mW of it in the macros (estimates, from the typical-only fakeram views; 121.3 mW in the second pass's report) | fifth pass with ECO, sign-off `power` |
+| Power | measured on the workload | 121.9 mW at TT on the workload (the power check passes): 99.7 mW from the instances' Liberty views, 67.5 mW of it in the macros, plus the 22.2 mW that the limits add for the 22 macros; an estimate, since the fakeram views are typical only | fifth pass with ECO, sign-off `power` |
 | Static IR drop | at most 3% per rail | 1.72% on VDD, 2.87% on VSS (grid C11) | fifth pass with ECO, sign-off `ir` |
 | Scan chains | 16 | 16, with 1,063 or 1,064 `clk` registers on chains 0 to 14 and 62 `cfg_clk` registers on chain 15 | fifth pass with ECO, `make check-cells` |
 | Four-state reset | no unknown control output after reset | none on the synthesized and final netlists (430 `clk` and 51 `cfg_clk` cycles); scan flush of the 16 chains (16,021 registers, 1,368 cycles) passes | fifth pass with ECO, `make reset-sim`, `make reset-sim-final`, `make scan-flush` |
@@ -100,9 +103,10 @@ Closed: the specification (`doc/`), the reference model and both Murphi
 models, the RTL of every unit at full size, the testbench (twelve runs, all
 passing, with coverage and mutants over their bars), constraints for both
 modes, the flow to the GDS with the ECO stage, and on the fifth pass with
-the ECO stage the final netlist's match with the RTL, setup, hold, slew and
-capacitance, clock-pin slew, power, static IR drop, routing, DRC and LVS
-(sign-off, each passing apart from a stale pending row), and the project's own checks (scan
+the ECO stage SIGNOFF PASS at commit ea71b58 (every sign-off check,
+among them the final netlist's match with the RTL, setup, hold, slew and
+capacitance, clock-pin slew, power, static IR drop, routing, DRC and LVS),
+with `signoff/pending` empty, and the project's own checks (scan
 flush, four-state reset simulation, outline and utilization, clock report
 per sink class, hold-buffer and SLVT shares, scan chains). Each own check
 is seen to fail on its bad input from `tests/cases/` (`make checks-bad`,
@@ -117,12 +121,16 @@ d623895 is the first, and 21b694b (the tracker's local init_done) and
 
 Open:
 
-- A sign-off run with the empty pending list, which is what SIGNOFF PASS
-  needs. The run at commit a8ae531 failed only on its three stale pending
-  rows.
-- Build time: a `make signoff` from an empty build folder takes about
-  6.5 hours to the GDS and about 2.5 hours of sign-off on this machine,
-  so one such run has not yet been made.
+- The release run: a `make signoff` from a clean checkout into an empty
+  build folder with `--release --record`. On this machine it takes about
+  6.5 hours to the GDS and about 2.5 hours of sign-off, more than one
+  working session, so it is made in steps in one build folder: the stages
+  to global route and to the detailed route's extraction by `make` of
+  those targets, then `make signoff`. It started at commit ea71b58 on
+  2026-12-25 into an empty folder. Its synthesis, floorplan, placement,
+  clock tree and global-route databases are byte for byte those of the
+  signed-off build (SHA-256 compared). It has not yet ended, so there is no
+  release verdict.
 - Detailed routing peaks at about 46 GB on this die whatever the thread
   count or the allocator's page decay: the router keeps each batch of
   workers until the batch ends (`runs/route-memory.rst`). It fits the
