@@ -130,7 +130,7 @@ Open:
   2026-12-25 into an empty folder. Its synthesis, floorplan, placement,
   clock tree and global-route databases are byte for byte those of the
   signed-off build (SHA-256 compared). It has not yet ended, so there is no
-  release verdict.
+  release verdict (`runs/release-1.0.rst`).
 - Detailed routing peaks at about 46 GB on this die whatever the thread
   count or the allocator's page decay: the router keeps each batch of
   workers until the batch ends (`runs/route-memory.rst`). It fits the
