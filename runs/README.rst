@@ -149,12 +149,13 @@ clock tree the clocks are ideal, so hold figures there are not final.
      - 31,386
    * - `Release 1.0 <release-1.0.rst>`_, commit ea71b58 from an empty
        build folder
-     - global route done, detailed route running; not ended
+     - detailed route done (byte for byte the signed-off build's); ECO
+       stage and sign-off not run
      - -4.8 on global route after repair
      - -18.1 on global route
      - +9.1 on global route
      - 0
-     - not routed yet
+     - 0 router markers
      - 31,385 at global route
 
 Cell area includes the 12,229 um2 of macros.

@@ -9,9 +9,9 @@ open) and ``--record``. The release commit is **ea71b58**. Its flow inputs
 are those of commit a8ae531, and ``signoff/pending`` is empty there. Its
 documents predate the sign-off verdicts that later commits record.
 
-**Status: not ended.** There is no release verdict yet. The stages below
-ran; detailed routing was running when this record was written, and the ECO
-stage, the final stage and ``make signoff`` have not run.
+**Status: not ended.** There is no release verdict yet. Steps 1 and 2
+below ran, to the detailed route and its extraction; the ECO stage, the
+final stage and ``make signoff`` (step 3) have not run.
 
 How the run is made
 -------------------
@@ -67,9 +67,17 @@ Stage times
      - 19:57:42
      - 21:08:47
      - 71 min
-   * - Detailed route and extraction
-     - 21:24
-     - not ended
+   * - Detailed route
+     - 21:24:33
+     - 23:25:38
+     - 2 h 1 min (0 violations after iteration 9, the tenth)
+   * - Extraction for the ECO stage
+     - 23:25:38
+     - 23:27:22
+     - 1.7 min
+   * - ECO stage, final stage, sign-off run
+     - not run
+     -
      -
 
 The same build, byte for byte
@@ -97,6 +105,13 @@ ended in SIGNOFF PASS at commit ea71b58 (`ECO stage on the fifth pass
      - ``2a8ef5d1fec8186f``
    * - ``5_1_grt.odb``
      - ``071d87a31aa02a92``
+   * - ``5_route.odb``
+     - ``5d269e1c1dda390f``
+
+The extracted ``5_route.spef`` differs only in its ``*DATE`` line; from
+its twelfth line on the two files are equal (``cmp``). The detailed route
+reported the same violations at the end of each iteration as the fifth
+pass's (33,566 after the first, 0 after the tenth).
 
 The signed-off build folder had itself been filled over several sessions
 and kept earlier stages by their hashes, so this is the first time the
@@ -109,7 +124,12 @@ Peak memory
 -----------
 
 Not yet recorded for the whole run. A sampler of the largest OpenROAD
-process and of the machine's free memory ran every 30 s from 19:00. Up to
-21:24 the sign-off run of the other folder shared the machine, so its
-figures do not separate the two; the lowest free memory sampled was
-11.9 GB of 47 GB.
+process and of the machine's free memory ran every 30 s from 19:00.
+
+- Step 1 (19:01 to 21:09): the sign-off run of the other folder shared
+  the machine, so the samples do not separate the two. The largest OpenROAD
+  process sampled held 12.1 GB, and the lowest free memory was 11.9 GB of
+  47 GB.
+- Detailed route (nothing else running): the router reported a peak of
+  46,081.6 MB; the largest sample was 43.5 GB, and the lowest free memory
+  sampled was 2.3 GB.

@@ -127,10 +127,12 @@ Open:
   working session, so it is made in steps in one build folder: the stages
   to global route and to the detailed route's extraction by `make` of
   those targets, then `make signoff`. It started at commit ea71b58 on
-  2026-12-25 into an empty folder. Its synthesis, floorplan, placement,
-  clock tree and global-route databases are byte for byte those of the
-  signed-off build (SHA-256 compared). It has not yet ended, so there is no
-  release verdict (`runs/release-1.0.rst`).
+  2026-12-25 into an empty folder and has reached the detailed route and
+  its extraction. Its synthesis netlist and its floorplan, placement, clock
+  tree, global-route and routed databases are byte for byte those of the
+  signed-off build (SHA-256 compared). The ECO stage, the final stage and
+  the sign-off run have not run on it, so there is no release verdict
+  (`runs/release-1.0.rst`).
 - Detailed routing peaks at about 46 GB on this die whatever the thread
   count or the allocator's page decay: the router keeps each batch of
   workers until the batch ends (`runs/route-memory.rst`). It fits the
