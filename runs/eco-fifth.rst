@@ -222,3 +222,13 @@ passed (scan flush of 16 chains and 16,021 registers in 1,368 cycles,
 reset simulation of the synthesized and final netlists, outline 1.400:1 at
 51.3%, clock report, cell shares) and the hand-off views were up to date.
 This is the block's first SIGNOFF PASS.
+
+``make checks-bad`` then ran on the same database at commit ea71b58 (23:30
+to 23:50): the floorplan check on a rotated macro and on wrong settings,
+the scan flush on two broken chains, the reset simulation with a register
+cut from reset, the outline check on a square outline and on low
+utilization, the clock report with slow 64x28 clock drivers and on the
+unrouted clock-tree database, and the cell check on too many SLVT cells,
+too many hold buffers, a broken chain, a chain across clock domains and a
+chain that ends on a synchronizer's first stage. Each of the 13 failed, as
+it must, and the target exited 0.

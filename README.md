@@ -110,7 +110,8 @@ with `signoff/pending` empty, and the project's own checks (scan
 flush, four-state reset simulation, outline and utilization, clock report
 per sink class, hold-buffer and SLVT shares, scan chains). Each own check
 is seen to fail on its bad input from `tests/cases/` (`make checks-bad`,
-last run on the fifth pass without the ECO stage at commit 598c62e). The hand-off
+last run at commit ea71b58 on the signed-off database: 13 bad inputs, each
+failed as it must). The hand-off
 views were built by `make views` from the fifth pass with the ECO stage
 and read back once as a top would read them (`runs/views.rst`).
 
