@@ -230,5 +230,5 @@ cut from reset, the outline check on a square outline and on low
 utilization, the clock report with slow 64x28 clock drivers and on the
 unrouted clock-tree database, and the cell check on too many SLVT cells,
 too many hold buffers, a broken chain, a chain across clock domains and a
-chain that ends on a synchronizer's first stage. Each of the 13 failed, as
+synchronizer's first stage made a scan register at the head of chain 15. Each of the 13 failed, as
 it must, and the target exited 0.
