@@ -23,7 +23,11 @@ The block is signed off on this database: ``make signoff`` at commit
 ea71b58 ended in SIGNOFF PASS for ``pmm`` with an empty pending list, and
 the project's own checks passed beside it. The run at commit a8ae531 on the
 same database had given the same figures and failed only on pending rows
-that no longer matched a miss. The figures of the passing run are these:
+that no longer matched a miss. Release 1.0 is commit ea71b58: built again
+from a clean checkout into an empty build folder, it gave the same
+databases and views, and its sign-off run under the release bars, under
+which nothing may be open, ended in SIGNOFF PASS with the same figures
+(run record "Release 1.0"). The figures of the passing runs are these:
 
 - Setup is met with +5.2 ps at SS in ``func``, and hold with +4.6 ps at
   FF. Shift mode meets both.

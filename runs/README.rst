@@ -149,13 +149,13 @@ clock tree the clocks are ideal, so hold figures there are not final.
      - 31,386
    * - `Release 1.0 <release-1.0.rst>`_, commit ea71b58 from an empty
        build folder
-     - detailed route done (byte for byte the signed-off build's); ECO
-       stage and sign-off not run
-     - -4.8 on global route after repair
-     - -18.1 on global route
-     - +9.1 on global route
+     - GDS with the ECO stage, byte for byte the signed-off build's
+       databases; whole sign-off run with the release bars: SIGNOFF PASS
+     - +5.2 at sign-off
+     - 0 at sign-off
+     - +4.6 at FF at sign-off
      - 0
-     - 0 router markers
-     - 31,385 at global route
+     - 0 router markers; DRC and routing check pass
+     - 31,386
 
 Cell area includes the 12,229 um2 of macros.

@@ -17,7 +17,12 @@ from that run's files. The views of the fourth routed pass were read the
 same way, and where a figure changed from that reading the change is
 given. The database was signed off after this reading (SIGNOFF PASS at
 commit ea71b58, on the same database and with the same figures as the run
-at a8ae531), and the views carry its figures as they are.
+at a8ae531), and the views carry its figures as they are. The release
+run of commit ea71b58 (`Release 1.0 <release-1.0.rst>`_), from an empty
+build folder, built views whose abstract, netlist, three models and two
+constraint files are byte for byte these (SHA-256), and whose SPEF files
+and GDS differ from them only in their dates; the reading was not
+repeated on them.
 
 You can redo the reading from the project's root once the views and the
 sign-off run's timing exist, with both named by their folders::

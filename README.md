@@ -11,7 +11,8 @@ macros.
 ![Routed layout](runs/images/routed.png)
 
 The picture shows the final layout of the fifth pass with the ECO stage
-(commit a8ae531, `runs/eco-fifth.rst`), drawn by `make image` with the standard cells in
+(commit a8ae531, `runs/eco-fifth.rst`), which is byte for byte the final
+database of the release run of 1.0, drawn by `make image` with the standard cells in
 grey, the macros, the block pins and the translucent M8 and M9 supply mesh
 (grid C11, 2 um straps at 6 um per rail), and without signal wires or the
 lower supply straps: the free-stack macros at the north edge, the record
@@ -32,9 +33,17 @@ judged the same database as the run at a8ae531. Its sign-off run took
 18:59 to 21:22 on 2026-12-25, with `signoff/pending` empty, and recorded
 the same figures in `runs/signoff.csv` as the run at a8ae531.
 
-That build folder was filled over several sessions. A `make signoff` from a
-clean checkout into an empty build folder (the release run) has not yet
-ended: see Closed and open.
+**Release 1.0 is commit ea71b58, and its release run ended in SIGNOFF
+PASS.** That build folder was filled over several sessions, so the release
+run built commit ea71b58 again from a clean checkout into an empty build
+folder and ended with `make signoff SIGNOFF_ARGS="--release -j 12"`: the
+sign-off run, with the release bars under which nothing may be open,
+passed on 2026-12-26 (02:14 to 04:49), and every own check and view passed
+beside it (`runs/release-1.0.rst`). Each database from synthesis to the
+final stage, the netlists and the views' abstract, models and constraints
+are byte for byte those of the signed-off build (SHA-256), and the GDS and
+SPEF files differ from them only in their dates, so the figures below hold
+for the release.
 
 ## Targets and results
 
@@ -42,8 +51,8 @@ Testbench figures are from commit 83ef62e (Verilator, twelve runs); the
 sign-off runs of the fifth pass with the ECO stage repeated them on commits
 a8ae531 and ea71b58, whose RTL is that of 8be1e9e. Figures marked fifth pass
 with ECO are from the run at ea71b58 (SIGNOFF PASS) and from the project's
-own checks beside it; the run at a8ae531 gave the same figures on the same
-database.
+own checks beside it; the run at a8ae531 and the release run of
+ea71b58 gave the same figures on the same database.
 Timing is at SS with the locked uncertainties and 5% derates.
 Figures from the fakeram views, which are typical only, are estimates.
 
@@ -113,7 +122,15 @@ is seen to fail on its bad input from `tests/cases/` (`make checks-bad`,
 last run at commit ea71b58 on the signed-off database: 13 bad inputs, each
 failed as it must). The hand-off
 views were built by `make views` from the fifth pass with the ECO stage
-and read back once as a top would read them (`runs/views.rst`).
+and read back once as a top would read them (`runs/views.rst`). The
+release run (`runs/release-1.0.rst`): commit ea71b58 built from a clean
+checkout into an empty build folder, in three `make` steps in that folder
+since the whole run (about 9 hours) is longer than a working session,
+ended in SIGNOFF PASS under `--release`, with the same databases and views
+as the signed-off build. `signoff` refuses `--release` together with
+`--record` (a release compares its figures with the record), so the
+release run was made with `--release` alone; the record is the one that
+the `--record` runs at a8ae531 and ea71b58 wrote.
 
 The RTL is frozen at commit f600b4a. A later RTL change gives its reason
 (a report, a review finding or a failing test) in its commit message; commit
@@ -122,18 +139,6 @@ d623895 is the first, and 21b694b (the tracker's local init_done) and
 
 Open:
 
-- The release run: a `make signoff` from a clean checkout into an empty
-  build folder with `--release --record`. On this machine it takes about
-  6.5 hours to the GDS and about 2.5 hours of sign-off, more than one
-  working session, so it is made in steps in one build folder: the stages
-  to global route and to the detailed route's extraction by `make` of
-  those targets, then `make signoff`. It started at commit ea71b58 on
-  2026-12-25 into an empty folder and has reached the detailed route and
-  its extraction. Its synthesis netlist and its floorplan, placement, clock
-  tree, global-route and routed databases are byte for byte those of the
-  signed-off build (SHA-256 compared). The ECO stage, the final stage and
-  the sign-off run have not run on it, so there is no release verdict
-  (`runs/release-1.0.rst`).
 - Detailed routing peaks at about 46 GB on this die whatever the thread
   count or the allocator's page decay: the router keeps each batch of
   workers until the batch ends (`runs/route-memory.rst`). It fits the
@@ -156,9 +161,10 @@ project's sign-off and must be on the `PATH`. Detailed routing runs on 10
 threads, takes over two hours and peaks at about 46 GB, so run nothing else
 beside it on a 48 GiB machine (`runs/route-memory.rst`). The ECO stage's
 route needs the same memory. From an empty build folder, the stages to the
-GDS take about 6.5 hours on this machine (synthesis 21 min, placement 19,
-clock tree 23, global route 67, detailed route 2 h 30 min, ECO stage 1 h
-35 min), and the sign-off run takes over 2.5 hours more.
+GDS took about 5 h 40 min in the release run (`runs/release-1.0.rst`:
+synthesis 19 min, floorplan 4.5, placement 14, clock tree 19, global route
+71, detailed route 2 h 1 min, ECO stage 1 h 28 min, final stage and GDS
+1.4 min), and its sign-off run 2 h 34 min more at `-j 12`.
 
 | Command | What it does |
 |---|---|
@@ -166,6 +172,7 @@ clock tree 23, global route 67, detailed route 2 h 30 min, ECO stage 1 h
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final`, `gds` | Flow stages into `build/pmm/`, each redone when its inputs' content changes; the final stage fills the routed database |
 | `make eco` | The ECO stage, part of the default build: it repairs slew, setup and hold on parasitics extracted from the routed database and routes the changed nets and the scan enable nets again (about 1 h 40 min and 45.5 GB on this die); `make ECO=0 gds` finishes from the routed database without it |
 | `make signoff` | Every stage to the GDS, then `signoff run signoff/pmm.toml` beside the project's own checks and the hand-off views; exits non-zero if any of them fails |
+| `make signoff SIGNOFF_ARGS="--release -j 12"` | The release run: the same, with the release bars, under which nothing may be open and the figures are compared with `runs/signoff.csv` (`--record`, which writes that file, is a run of its own) |
 | `make scan-flush`, `reset-sim`, `reset-sim-final`, `check-outline`, `check-clock`, `check-cells` | The project's own checks, each on the final netlist or database |
 | `make checks-bad` | Each own check on its bad input from `tests/cases/`, where it must fail |
 | `make views` | The hand-off views in `build/pmm/views/` (LEF, Liberty at SS, FF and TT, netlist, SPEF, SDC, GDS) |
