@@ -123,11 +123,11 @@ last run at commit ea71b58 on the signed-off database: 13 bad inputs, each
 failed as it must). The hand-off
 views were built by `make views` from the fifth pass with the ECO stage
 and read back once as a top would read them (`runs/views.rst`). The
-release run (`runs/release-1.0.rst`): commit ea71b58 built from a clean
+release run (`runs/release-1.0.rst`) built commit ea71b58 from a clean
 checkout into an empty build folder, in three `make` steps in that folder
-since the whole run (about 9 hours) is longer than a working session,
-ended in SIGNOFF PASS under `--release`, with the same databases and views
-as the signed-off build. `signoff` refuses `--release` together with
+since the whole run (about 8.5 hours) is longer than a working session,
+and ended in SIGNOFF PASS under `--release`, with the same databases and
+views as the signed-off build. `signoff` refuses `--release` together with
 `--record` (a release compares its figures with the record), so the
 release run was made with `--release` alone; the record is the one that
 the `--record` runs at a8ae531 and ea71b58 wrote.
