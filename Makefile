@@ -178,13 +178,16 @@ OWN_CHECKS := scan-flush reset-sim reset-sim-final
 include flow/sims.mk flow/targets.mk flow/views.mk model/model.mk
 
 # Show that each own check fails on its bad input
-checks-bad: check-floorplan-bad scan-flush-bad reset-sim-bad check-outline-bad check-clock-bad check-cells-bad
+checks-bad: check-floorplan-bad scan-flush-bad reset-sim-bad check-outline-bad check-clock-bad check-cells-bad \
+    views-compare-bad views-block-signoff-bad
 
 # Supply feed points at the bump sites, kept in the repository for the sign-off configuration
 power-sources: $(B)/6_final.odb
 	$(OPENROAD) -python scripts/power_sources.py $< signoff/pmm.power.toml
 
-# Every result from a clean checkout, then the whole sign-off run beside the project's own checks and the hand-off views
+# Every result from a clean checkout, then the whole sign-off run beside the project's own checks and the hand-off
+# views, and last the block's port timing, from which the models are fitted, against the sign-off run's
+VIEW_JOBS ?= 2
 signoff: $(B)/6_final.gds
 	@mkdir -p $(B)/reports
 	$(OPENROAD) -python scripts/power_sources.py $(B)/6_final.odb $(B)/reports/pmm.power.toml
@@ -194,8 +197,12 @@ signoff: $(B)/6_final.gds
 	signoff run signoff/pmm.toml --out build/signoff/pmm $(SIGNOFF_ARGS) > $(B)/reports/signoff_run.log 2>&1 & run=$$!; \
 	for check in $(OWN_CHECKS) views; do \
 	    echo "== $$check"; \
-	    if $(MAKE) --no-print-directory $$check; then echo "== $$check: pass"; else echo "== $$check: FAIL"; status=1; fi; \
+	    jobs=1; [ $$check != views ] || jobs=$(VIEW_JOBS); \
+	    if $(MAKE) --no-print-directory -j $$jobs $$check; then echo "== $$check: pass"; else echo "== $$check: FAIL"; status=1; fi; \
 	done; \
 	wait $$run || status=1; \
 	tail -n 60 $(B)/reports/signoff_run.log; \
+	echo "== views-block-signoff"; \
+	if $(MAKE) --no-print-directory views-block-signoff; then echo "== views-block-signoff: pass"; \
+	else echo "== views-block-signoff: FAIL"; status=1; fi; \
 	exit $$status

@@ -27,7 +27,9 @@ that no longer matched a miss. Release 1.0 is commit ea71b58: built again
 from a clean checkout into an empty build folder, it gave the same
 databases and views, and its sign-off run under the release bars, under
 which nothing may be open, ended in SIGNOFF PASS with the same figures
-(run record "Release 1.0"). The figures of the passing runs are these:
+(run record "Release 1.0"). Release 1.0.1 changes the hand-off views
+alone: its timing models bound the block's own timing at every port (run
+record "Release 1.0.1"). The figures of the passing runs are these:
 
 - Setup is met with +5.2 ps at SS in ``func``, and hold with +4.6 ps at
   FF. Shift mode meets both.
@@ -44,11 +46,12 @@ Hand-off views
 --------------
 
 ``make views`` writes the views into ``build/pmm/views/`` from the final
-database, each model in an OpenROAD session that holds its own corner
-alone. The views of this database were built by its sign-off run and
-read back once as a top would read them. Their 890 signal ports agree in
-name and direction between the abstract and the three models, and all four
-carry ``VDD`` and ``VSS`` as supply pins.
+database. Each timing session holds one corner and one mode alone. The
+views of release 1.0.1, their reading at the top and its comparison with
+the block's own timing are recorded in the run record "Hand-off views of
+release 1.0.1, read back at the top". Their 890 signal ports agree in name and direction between the
+netlist, the abstract and the twelve models, and all of them carry ``VDD``
+and ``VSS`` as supply pins.
 
 .. list-table::
    :header-rows: 1
@@ -66,10 +69,18 @@ carry ``VDD`` and ``VSS`` as supply pins.
        obstruction over the whole outline on M1 to M8 and the
        threshold-voltage layers
      - Floorplan and routing of the top
-   * - ``pmm_ss.lib``, ``pmm_ff.lib``, ``pmm_tt.lib``
-     - Timing model at one corner, functional mode, with the block's clock
-       tree in every arc
-     - Timing of the top
+   * - ``pmm_C_M_late.lib`` for each corner C (``ss``, ``ff``, ``tt``) and
+       mode M (``func``, ``shift``)
+     - Late timing model: the setup and hold values of every input and
+       the clock-to-output arcs of the latest paths, with the block's
+       clock tree in every arc
+     - Late paths and setup checks at the top: ``read_liberty -corner C
+       -max``
+   * - ``pmm_C_M_early.lib``
+     - Early timing model: the same setup and hold values, and the
+       clock-to-output arcs of the earliest paths
+     - Early paths and hold checks at the top: ``read_liberty -corner C
+       -min``
    * - ``pmm.v``
      - Final netlist with scan, clock tree and hold cells, without fill
        and tap cells
@@ -82,7 +93,8 @@ carry ``VDD`` and ``VSS`` as supply pins.
    * - ``pmm_func.sdc``, ``pmm_shift.sdc``
      - The block's constraints for the top, one file per mode, with the
        port budgets and the written reason of every exception
-     - Clocks, budgets and exceptions at the top
+     - Clocks, budgets and exceptions at the top, with the models of the
+       same mode
 
 .. list-table::
    :header-rows: 1
@@ -108,53 +120,62 @@ a 64x28 macro, so its figure is an estimate.
 Using the timing models
 -----------------------
 
-Propagate your clocks through the block's ``clk`` and ``cfg_clk`` pins.
-Under ideal clocks the timer takes the block's own tree out of the
-models' arcs, and port slack then reads off by about the tree's delay
-(given under Clocks below).
+Read both models of a corner into that corner, the late one for late
+paths and setup and the early one for early paths and hold, with the
+constraints of the same mode, and propagate your clocks through the
+block's ``clk`` and ``cfg_clk`` pins. For functional timing at SS::
 
-The models' setup and hold values carry the block's own derates (5% on
-cells and nets, 10% on the macros) and no common-path credit. Their
-clock-to-output arcs are written without derates, so derate the block's
-instance at the top as you derate any cell. ``pmm_func.sdc`` keeps the
-5% early and late derates for that reason.
+    read_liberty -corner ss -max pmm_ss_func_late.lib
+    read_liberty -corner ss -min pmm_ss_func_early.lib
+    set ::pmm_corner ss
+    set ::clock_tree_built 1
+    read_sdc pmm_func.sdc
 
-Each model was written from constraints without a port driver, since the
-tool counts the clock port's driver into every arc. Your own clock net
-then drives the pin as in the chip.
+For scan shift, read ``pmm_C_shift_late.lib``, ``pmm_C_shift_early.lib``
+and ``pmm_shift.sdc`` the same way. The functional models do not stand for
+shift, and the shift models do not stand for functional mode: each is
+fitted to the block's timing under its own mode's constraints. Under ideal
+clocks the timer takes the block's own tree out of the models' arcs, and
+port slack then reads off by about the tree's delay (given under Clocks
+below).
 
-Keep these limits of the models in mind. The figures are from the reading
-of this database's views against the timing of its sign-off run.
+The models bound the block. Read this way, with the drivers, loads,
+derates and budgets of ``pmm_func.sdc`` or ``pmm_shift.sdc``, every port
+reads 0.1 ps less setup and hold slack at the top than in the block's own
+timing at the same corner and mode, for each edge of its signal, the
+reset pins included. ``make views`` checks this on every port at every
+corner and mode and fails if a port reads better by more than 1 ps. The
+reading of release 1.0.1 and the worst port of each interface are in the
+run record "Hand-off views of release 1.0.1, read back at the top".
 
-- A model has one clock-to-output table per output edge, taken from the
-  latest path. The earliest path to an output is then that table with the
-  early derate, so hold at the top can read more slack on an output than
-  the block's own timing gives. The largest gaps are on the ``reg_``
-  outputs (23.6 ps at SS, 10.8 ps at FF and 16.1 ps at TT) and on the
-  ``raster_`` outputs at SS (14.9 ps), more than the 8 ps hold
-  uncertainty.
-- The setup and hold values are scalars, taken with an ideal input slew,
-  and the models were written without the clock port's driver. At the top
-  input setup therefore reads 15.9 to 19.3 ps better and input hold 10.7
-  to 12.5 ps worse than the block's own timing at SS (7.2 to 8.9 ps and
-  4.9 to 5.6 ps at FF).
-- Because of that hold error, input hold margins read small at the top.
-  The smallest is +0.1 ps on ``raster_retire_data[19]`` at FF, where
-  sign-off gives +5.4 ps. Time such a path flat before you add delay at
-  the top. The fourth pass's models read a false violation on
-  ``scan_in[13]`` (-3.4 ps at FF), which no longer shows, since the ECO
-  stage put a hold buffer on that input (sign-off now gives it +40.1 ps at
-  FF).
-- Each output carries a pin capacitance (up to 9.6 fF, on
-  ``raster_dispatch_valid[7]``) that the timer adds to your load, so output
-  arcs read slower than the block's own timing.
-- The reset pins' setup values contain the clock's arrival at the
-  synchronizer, which ``-ignore_clock_latency`` cannot take out at the top.
-  ``rst_n`` then reads 266.9 ps more slack at SS than sign-off gives it
-  (197.3 ps at FF, 220.1 ps at TT), and ``cfg_rst_n`` 52.0 ps more. Both
-  keep over 1.17 ns of slack at sign-off.
-- Scan shift is not modelled. Time it flat, or take its budgets from
-  ``pmm_shift.sdc``.
+Each model starts from ``write_timing_model`` on the final database,
+without port drivers. Read at the top, such a model gave some ports more
+slack than the block has, by up to 34.7 ps of hold on the ``raster_``
+outputs and 266.9 ps of setup on ``rst_n`` at SS, and others less, by up
+to 80.9 ps of setup on the ``raster_`` outputs. Each input's setup and
+hold values and each output's clock-to-output table are therefore moved,
+edge by edge, by what the top read better or worse than the block, so
+that the top reads the block's own slack less 0.1 ps. The early model's
+tables are moved by the hold difference and the late model's by the setup
+difference, each divided by the top's early or late derate, which reaches
+these arcs. The block's own timing is the project's timing of the final
+database under the mode's constraints with their port drivers and loads;
+after each sign-off run the project compares it with the sign-off run's,
+which it matched within 0.1 ps on every output and on every input whose
+worst path the sign-off run lists.
+
+Keep these limits of the models in mind:
+
+- The bound holds at the budgets' drivers and loads: a
+  ``BUFx4_ASAP7_75t_R`` on every input, ``clk`` and ``cfg_clk`` included,
+  and 5, 20 and 10 fF on the outputs. The setup and hold values are
+  scalars, so they do not follow the slew of a weaker driver, and the
+  clock-to-output tables follow the load with the slope of the latest
+  path. A port driven by a weaker cell, or a clock pin with a slower
+  slew than a ``BUFx4_ASAP7_75t_R`` gives it, was not compared.
+- The clock-to-output arcs count on the 5% early and late derates of the
+  constraints for the top on the block's instance. Keep them; a derate
+  closer to 1 lets the top read the outputs better than the block.
 - Arcs through macros, and the macros' clock arrivals, rest on typical
   fakeram views derated by 10%, so they are estimates.
 - The abstract carries no antenna figures, since the kit has no antenna
@@ -339,11 +360,12 @@ FF (estimates). The spread over all ``clk`` sinks is 75.7 ps at SS and
 
 The models carry the tree as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` on ``clk`` and ``cfg_clk``, without derates and
-without a port driver. The ``clk`` tree therefore reads 13.5 to 16.5 ps
+without a port driver, the same in both modes. The ``clk`` tree therefore reads 13.5 to 16.5 ps
 below the clock report at SS and 6.5 to 7.7 ps below it at FF, and the
 ``cfg_clk`` tree 13.1 to 14.6 ps below it at SS. The budget reference is
 the register nearest the mean arrival, with the block's derates. The table
-gives both from this database's models and constraints for the top.
+gives both from this database's models and constraints for the top; the
+shift models measure the same reference arrivals as the functional ones.
 
 .. list-table::
    :header-rows: 1

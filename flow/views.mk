@@ -21,18 +21,35 @@ VIEW_ENV = VIEW_DB=$(VIEW_DB) VIEW_FILE=$@.tmp
 # Parasitics of one corner, or placement for estimates on a placed database
 VIEW_SPEF = $(if $(filter placement,$(VIEW_PARASITICS)),placement,$(VIEWS)/$(DESIGN_NAME)_$(1).spef)
 
-VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN_NAME)_$(corner).lib)
+# The block's own port timing, the raw models, their fit and the comparison at the top,
+# each corner and mode in a session of its own
+VIEW_CHECK ?= $(VIEWS)-check
+VIEW_RAW := $(VIEW_CHECK)/raw
+VIEW_THREADS ?= 2
+VIEW_CASES := $(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),$(corner)_$(mode)))
+VIEW_RAW_LIBS := $(foreach case,$(VIEW_CASES),$(VIEW_RAW)/$(DESIGN_NAME)_$(case).lib)
+VIEW_LIBS := $(foreach case,$(VIEW_CASES),$(VIEWS)/$(DESIGN_NAME)_$(case)_late.lib $(VIEWS)/$(DESIGN_NAME)_$(case)_early.lib)
 VIEW_SDCS := $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(DESIGN_NAME)_$(mode).sdc)
 VIEW_SPEFS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN_NAME)_$(corner).spef)
 VIEW_MODELS := $(VIEWS)/$(DESIGN_NAME).lef $(VIEW_LIBS) $(VIEW_SDCS)
+VIEW_COMPARE := $(VIEW_CHECK)/compare.txt
 
-.PHONY: views view-models views-placed views-spef-bad
-views: $(VIEW_MODELS) $(VIEW_SPEFS) $(VIEWS)/$(DESIGN_NAME).v $(VIEWS)/$(DESIGN_NAME).gds
+# The kit's sequential libraries with the clock gates' open-gate arc unconditional, for every
+# timing session of the views, so that the registers behind a gate held open are timed
+VIEW_KIT_NLDM := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+VIEW_SEQ := $(VIEW_CHECK)/liberty
+VIEW_SEQ_LIBS := $(foreach lib,$(notdir $(wildcard $(foreach vt,L SL,$(VIEW_KIT_NLDM)/asap7sc7p5t_SEQ_$(vt)VT_*_nldm_*.lib))),$(VIEW_SEQ)/$(lib))
+
+.PHONY: views view-models view-raw-models views-placed views-spef-bad views-compare views-compare-bad \
+    views-block-signoff views-block-signoff-bad
+views: $(VIEW_MODELS) $(VIEW_SPEFS) $(VIEWS)/$(DESIGN_NAME).v $(VIEWS)/$(DESIGN_NAME).gds $(VIEW_COMPARE)
 view-models: $(VIEW_MODELS)
+view-raw-models: $(VIEWS)/$(DESIGN_NAME).lef $(VIEW_RAW_LIBS) $(VIEW_SDCS)
+views-compare: $(VIEW_COMPARE)
 
 # Try the abstract, models and constraints on the placed database, with placement parasitics
 views-placed: $(B)/3_place.odb
-	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) view-models VIEW_DB=$< VIEWS=$(B)/views-placed VIEW_PARASITICS=placement
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) view-raw-models VIEW_DB=$< VIEWS=$(B)/views-placed VIEW_PARASITICS=placement
 
 # Layout as the final stage wrote it and sign-off reads it, fill included
 $(VIEWS)/$(DESIGN_NAME).gds: $(B)/6_final.gds
@@ -60,20 +77,104 @@ $(VIEWS)/$(DESIGN_NAME)_ss.spef: $(VIEW_DB) $(SETUP) flow/views_spef.tcl
 $(VIEWS)/$(DESIGN_NAME)_ff.spef $(VIEWS)/$(DESIGN_NAME)_tt.spef: $(VIEWS)/$(DESIGN_NAME)_ss.spef
 	cp $< $@
 
-# Timing models, each corner in a session of its own
-$(VIEWS)/$(DESIGN_NAME)_%.lib: $(VIEW_DB) $(filter-out placement,$(call VIEW_SPEF,%)) flow/settings.tcl flow/views_setup.tcl \
-        flow/views_lib.tcl constraints/views.sdc constraints/func.sdc
+# Constraints for the top, one file a mode, with the budget references of the mode's raw models
+$(VIEWS)/$(DESIGN_NAME)_%.sdc: $(VIEW_RAW_LIBS) flow/views_sdc.tcl constraints/%.sdc
 	@mkdir -p $(VIEWS) $(VIEW_LOGS)
-	VIEW_CORNER=$* VIEW_PARASITICS=$(call VIEW_SPEF,$*) $(VIEW_ENV) $(OPENROAD) flow/views_lib.tcl 2>&1 | tee $(call VIEW_LOG,lib_$*)
-	! grep -E 'STA-[0-9]+.* not found' $(call VIEW_LOG,lib_$*)
-	mv $@.tmp $@
-
-# Constraints for the top, one file a mode, with the models' budget references
-$(VIEWS)/$(DESIGN_NAME)_%.sdc: $(VIEW_LIBS) flow/views_sdc.tcl constraints/%.sdc
-	@mkdir -p $(VIEWS) $(VIEW_LOGS)
-	VIEW_MODE=$* VIEW_CORNERS="$(VIEW_CORNERS)" DESIGN_NAME=$(DESIGN_NAME) VIEW_FILE=$@.tmp \
+	VIEW_MODE=$* VIEW_CORNERS="$(VIEW_CORNERS)" VIEW_MODELS=$(VIEW_RAW) DESIGN_NAME=$(DESIGN_NAME) VIEW_FILE=$@.tmp \
 	    $(OPENROAD) flow/views_sdc.tcl 2>&1 | tee $(call VIEW_LOG,sdc_$*)
 	mv $@.tmp $@
+
+# Port timing at a top that holds the block alone, read with the given late and early models:
+# corner, mode, late model, early model, output
+VIEW_TOP_INPUTS := $(VIEWS)/$(DESIGN_NAME).v $(VIEWS)/$(DESIGN_NAME).lef flow/settings.tcl \
+    flow/views_top.tcl flow/views_slack.tcl flow/views_wrapper.tcl
+VIEW_TOP = mkdir -p $(dir $(5)) && VIEW_CORNER=$(1) DESIGN_NAME=$(DESIGN_NAME) VIEW_NETLIST=$(VIEWS)/$(DESIGN_NAME).v \
+    VIEW_ABSTRACT=$(VIEWS)/$(DESIGN_NAME).lef VIEW_SDC=$(VIEWS)/$(DESIGN_NAME)_$(2).sdc VIEW_LATE=$(3) VIEW_EARLY=$(4) \
+    VIEW_FILE=$(5).tmp $(OPENROAD) flow/views_top.tcl > $(5).log 2>&1 && mv $(5).tmp $(5) && tail -n 1 $(5).log
+
+$(VIEW_SEQ)/%.lib: $(VIEW_KIT_NLDM)/%.lib flow/views_liberty.py
+	@mkdir -p $(VIEW_SEQ)
+	python3 flow/views_liberty.py $< $@.tmp
+	mv $@.tmp $@
+
+# Rules of one corner and mode
+define view_case
+# Raw model as write_timing_model gives it, without port drivers
+$(VIEW_RAW)/$(DESIGN_NAME)_$(1)_$(2).lib: $(VIEW_DB) $(filter-out placement,$(call VIEW_SPEF,$(1))) $(VIEW_SEQ_LIBS) flow/settings.tcl \
+        flow/views_setup.tcl flow/views_lib.tcl constraints/views.sdc constraints/$(2).sdc
+	@mkdir -p $(VIEW_RAW) $(VIEW_LOGS)
+	VIEW_CORNER=$(1) VIEW_MODE=$(2) VIEW_THREADS=$(VIEW_THREADS) VIEW_SEQ_DIR=$(VIEW_SEQ) VIEW_PARASITICS=$(call VIEW_SPEF,$(1)) $$(VIEW_ENV) \
+	    $(OPENROAD) flow/views_lib.tcl 2>&1 | tee $(call VIEW_LOG,lib_$(1)_$(2))
+	! grep -E 'STA-[0-9]+.* not found' $(call VIEW_LOG,lib_$(1)_$(2))
+	mv $$@.tmp $$@
+
+# The block's own port timing, under the mode's constraints with their drivers and loads
+$(VIEW_CHECK)/block_$(1)_$(2).tsv: $(VIEW_DB) $(filter-out placement,$(call VIEW_SPEF,$(1))) $(VIEW_SEQ_LIBS) flow/settings.tcl \
+        flow/views_setup.tcl flow/views_ports.tcl flow/views_slack.tcl constraints/$(2).sdc
+	@mkdir -p $(VIEW_CHECK) $(VIEW_LOGS)
+	VIEW_CORNER=$(1) VIEW_MODE=$(2) VIEW_THREADS=$(VIEW_THREADS) VIEW_SEQ_DIR=$(VIEW_SEQ) VIEW_PARASITICS=$(call VIEW_SPEF,$(1)) $$(VIEW_ENV) \
+	    $(OPENROAD) flow/views_ports.tcl 2>&1 | tee $(call VIEW_LOG,block_$(1)_$(2))
+	! grep -E 'STA-[0-9]+.* not found' $(call VIEW_LOG,block_$(1)_$(2))
+	mv $$@.tmp $$@
+
+# The top's reading of the raw model
+$(VIEW_CHECK)/top_raw_$(1)_$(2).tsv: $(VIEW_RAW)/$(DESIGN_NAME)_$(1)_$(2).lib $(VIEWS)/$(DESIGN_NAME)_$(2).sdc $(VIEW_TOP_INPUTS)
+	$$(call VIEW_TOP,$(1),$(2),$$<,$$<,$$@)
+
+# Late and early models, fitted to the block's own port timing
+$(VIEWS)/$(DESIGN_NAME)_$(1)_$(2)_late.lib $(VIEWS)/$(DESIGN_NAME)_$(1)_$(2)_early.lib &: $(VIEW_RAW)/$(DESIGN_NAME)_$(1)_$(2).lib \
+        $(VIEW_CHECK)/block_$(1)_$(2).tsv $(VIEW_CHECK)/top_raw_$(1)_$(2).tsv $(VIEWS)/$(DESIGN_NAME)_$(2).sdc flow/views_fit.py flow/port_slacks.py
+	python3 flow/views_fit.py $$< $(VIEW_CHECK)/block_$(1)_$(2).tsv $(VIEW_CHECK)/top_raw_$(1)_$(2).tsv $(VIEWS)/$(DESIGN_NAME)_$(2).sdc \
+	    $(VIEWS)/$(DESIGN_NAME)_$(1)_$(2)_late.lib $(VIEWS)/$(DESIGN_NAME)_$(1)_$(2)_early.lib $(VIEW_CHECK)/moves_$(1)_$(2).tsv \
+	    2>&1 | tee $(call VIEW_LOG,fit_$(1)_$(2))
+
+# The top's reading of the fitted models
+$(VIEW_CHECK)/top_$(1)_$(2).tsv: $(VIEWS)/$(DESIGN_NAME)_$(1)_$(2)_late.lib $(VIEWS)/$(DESIGN_NAME)_$(1)_$(2)_early.lib \
+        $(VIEWS)/$(DESIGN_NAME)_$(2).sdc $(VIEW_TOP_INPUTS)
+	$$(call VIEW_TOP,$(1),$(2),$$<,$$(word 2,$$^),$$@)
+endef
+$(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),$(eval $(call view_case,$(corner),$(mode)))))
+
+# Every port at every corner and mode, the top's reading of the fitted models against the block's own timing
+VIEW_PAIRS = $(foreach case,$(VIEW_CASES),$(case):$(VIEW_CHECK)/block_$(case).tsv:$(VIEW_CHECK)/$(1)_$(case).tsv)
+$(VIEW_COMPARE): $(foreach case,$(VIEW_CASES),$(VIEW_CHECK)/block_$(case).tsv $(VIEW_CHECK)/top_$(case).tsv) scripts/compare_views.py flow/port_slacks.py
+	python3 scripts/compare_views.py $@.tmp $(call VIEW_PAIRS,top)
+	mv $@.tmp $@
+
+# The block's own port timing against the sign-off run's, once that run has timed the final database
+SIGNOFF_TIMING ?= build/signoff/pmm/timing
+VIEW_BLOCKS := $(foreach case,$(VIEW_CASES),$(case):$(VIEW_CHECK)/block_$(case).tsv)
+views-block-signoff: $(foreach case,$(VIEW_CASES),$(VIEW_CHECK)/block_$(case).tsv) scripts/check_block_timing.py flow/port_slacks.py
+	python3 scripts/check_block_timing.py $(SIGNOFF_TIMING) $(VIEW_BLOCKS) > $(VIEW_CHECK)/block_signoff.txt.tmp || \
+	    { cat $(VIEW_CHECK)/block_signoff.txt.tmp; exit 1; }
+	mv $(VIEW_CHECK)/block_signoff.txt.tmp $(VIEW_CHECK)/block_signoff.txt
+	cat $(VIEW_CHECK)/block_signoff.txt
+
+# Show that the comparison fails on bad models and missing files: the raw models as
+# write_timing_model gives them (the way release 1.0's scripts wrote its models), a
+# fitted early model with one output's clock-to-output made 5 ps slower, fitted
+# models with one input's hold value made 5 ps smaller, and a corner without the
+# top's reading. Show that the block's timing check fails on one output moved by 1 ps.
+VIEW_BAD := $(VIEW_CHECK)/cases
+VIEW_SS := $(VIEWS)/$(DESIGN_NAME)_ss_func
+views-compare-bad: $(foreach case,$(VIEW_CASES),$(VIEW_CHECK)/block_$(case).tsv $(VIEW_CHECK)/top_raw_$(case).tsv) \
+        $(VIEW_SS)_late.lib $(VIEW_SS)_early.lib $(VIEWS)/$(DESIGN_NAME)_func.sdc $(VIEW_TOP_INPUTS) \
+        scripts/compare_views.py tests/cases/model_defects.py
+	@mkdir -p $(VIEW_BAD)
+	$(call expect_failure,python3 scripts/compare_views.py $(VIEW_BAD)/raw.tsv $(call VIEW_PAIRS,top_raw),$(VIEW_BAD)/compare_raw,the views comparison with the raw models,FAIL ss_func reg_rdata\[[0-9]+\] hold)
+	python3 tests/cases/model_defects.py $(VIEW_SS)_early.lib $(VIEW_BAD)/early_slow.lib 'reg_rdata[22]' early both 5
+	$(call VIEW_TOP,ss,func,$(VIEW_SS)_late.lib,$(VIEW_BAD)/early_slow.lib,$(VIEW_BAD)/top_early_slow.tsv)
+	$(call expect_failure,python3 scripts/compare_views.py $(VIEW_BAD)/early_slow.tsv ss_func:$(VIEW_CHECK)/block_ss_func.tsv:$(VIEW_BAD)/top_early_slow.tsv,$(VIEW_BAD)/compare_early_slow,the views comparison with one early arc slower,FAIL ss_func reg_rdata\[22\] hold)
+	python3 tests/cases/model_defects.py $(VIEW_SS)_late.lib $(VIEW_BAD)/hold_low_late.lib 'raster_retire_data[19]' hold both -5
+	python3 tests/cases/model_defects.py $(VIEW_SS)_early.lib $(VIEW_BAD)/hold_low_early.lib 'raster_retire_data[19]' hold both -5
+	$(call VIEW_TOP,ss,func,$(VIEW_BAD)/hold_low_late.lib,$(VIEW_BAD)/hold_low_early.lib,$(VIEW_BAD)/top_hold_low.tsv)
+	$(call expect_failure,python3 scripts/compare_views.py $(VIEW_BAD)/hold_low.tsv ss_func:$(VIEW_CHECK)/block_ss_func.tsv:$(VIEW_BAD)/top_hold_low.tsv,$(VIEW_BAD)/compare_hold_low,the views comparison with one hold value lower,FAIL ss_func raster_retire_data\[19\] hold)
+	$(call expect_failure,python3 scripts/compare_views.py $(VIEW_BAD)/missing.tsv ss_func:$(VIEW_CHECK)/block_ss_func.tsv:$(VIEW_BAD)/no_such_reading.tsv,$(VIEW_BAD)/compare_missing,the views comparison without a reading,ss_func: could not be read)
+
+views-block-signoff-bad: $(VIEW_CHECK)/block_ss_func.tsv scripts/check_block_timing.py
+	@mkdir -p $(VIEW_BAD)
+	awk -F'\t' 'BEGIN { OFS = "\t" } $$1 == "reg_ack" && $$3 == "setup" { $$5 = sprintf("%.3f", $$5 + 1.0) } 1' $< > $(VIEW_BAD)/block_moved.tsv
+	$(call expect_failure,python3 scripts/check_block_timing.py $(SIGNOFF_TIMING) ss_func:$(VIEW_BAD)/block_moved.tsv,$(VIEW_BAD)/block_signoff_moved,the block timing check with one output moved,FAIL ss_func reg_ack setup)
 
 # Show that the parasitics step stops on a database without routing
 views-spef-bad: $(B)/3_place.odb

@@ -43,9 +43,10 @@ foreach clock {clk cfg_clk} {
     puts "Budget reference of $clock: [get_full_name $reference], early and late arrival $times ps"
 }
 
-# Write the model, named for the block and corner
+# Write the model, named for the block, corner and mode
 set design [[ord::get_db_block] getName]
-write_timing_model -scene $corner -library_name ${design}_$corner $::env(VIEW_FILE)
+set library ${design}_${corner}_$::env(VIEW_MODE)
+write_timing_model -scene $corner -library_name $library $::env(VIEW_FILE)
 set in [open $::env(VIEW_FILE)]
 set text [read $in]
 close $in
@@ -155,4 +156,4 @@ regsub {(\n  nom_voltage[^\n]*\n)} $text "\\1$voltage_maps" text
 set out [open $::env(VIEW_FILE) w]
 puts -nonewline $out $text
 close $out
-puts "Model: ${design}_$corner, area $outline um2, supplies [join $supplies {, }]"
+puts "Model: $library, area $outline um2, supplies [join $supplies {, }]"

@@ -1,16 +1,16 @@
 # Block constraints for the top
-set views [file dirname $::env(VIEW_FILE)]
+set models $::env(VIEW_MODELS)
 set design $::env(DESIGN_NAME)
 set mode $::env(VIEW_MODE)
 
 # Read each model's budget reference, early and late, which the port budgets count from
 set arrivals {}
 foreach corner $::env(VIEW_CORNERS) {
-    set in [open $views/${design}_$corner.lib]
+    set in [open $models/${design}_${corner}_$mode.lib]
     set text [read $in]
     close $in
     if {![regexp {budget reference clock arrival \(ps\), early and late: ([^"]*)"} $text -> figures]} {
-        error "${design}_$corner.lib gives no budget reference arrival"
+        error "${design}_${corner}_$mode.lib gives no budget reference arrival"
     }
     dict set arrivals $corner $figures
 }

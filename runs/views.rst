@@ -1,511 +1,480 @@
-Hand-off views of the fifth pass with the ECO stage, read back at the top
-=========================================================================
+Hand-off views of release 1.0.1, read back at the top
+=====================================================
 
-The hand-off views were built by ``make views`` at commit a8ae531 from the
-final database of the fifth pass with the ECO stage. That database is the
-fifth pass's routed database (flow of commit 029a59b, RTL of commit
-8be1e9e, recorded in `Fifth pass <route-fifth.rst>`_) taken through the
-ECO stage of commit a8ae531 (`ECO stage on the fifth pass
-<eco-fifth.rst>`_). The views were built as part of the ``make signoff``
-run on that database. They were then read back once in a fresh OpenROAD
-session as a top would read them (``scripts/read_views.tcl`` of commit
-a8ae531): the abstract and the three models into the timer, a top that
-holds the block alone, and the functional constraints for the top at each
-corner. The reading was compared with the timing of the same sign-off run.
-Every figure below is from that one reading, from the views themselves or
-from that run's files. The views of the fourth routed pass were read the
-same way, and where a figure changed from that reading the change is
-given. The database was signed off after this reading (SIGNOFF PASS at
-commit ea71b58, on the same database and with the same figures as the run
-at a8ae531), and the views carry its figures as they are. The release
-run of commit ea71b58 (`Release 1.0 <release-1.0.rst>`_), from an empty
-build folder, built views whose abstract, netlist, three models and two
-constraint files are byte for byte these (SHA-256), and whose SPEF files
-and GDS differ from them only in their dates; the reading was not
-repeated on them.
+Release 1.0 handed over one timing model per corner, written by
+``write_timing_model`` from the final database. Read at a top, those
+models gave some ports more slack than the block's own timing (record of
+release 1.0's views, commit f45de62 of this file). Release 1.0.1 replaces
+them with a late and an early model per corner and mode, fitted to the
+block's own port timing, and adds a comparison that fails when any port
+reads better at the top than in the block. The layout, the abstract, the
+netlist, the parasitics, the GDS and the two constraint files for the top
+are those of release 1.0.
 
-You can redo the reading from the project's root once the views and the
-sign-off run's timing exist, with both named by their folders::
+Which run the figures come from
+-------------------------------
 
-    VIEWS_DIR=build/pmm/views SIGNOFF_TIMING=build/signoff/pmm/timing/func \
-        openroad -no_init -no_splash -exit scripts/read_views.tcl
+The figures below come from one run of the views and the comparison with
+the scripts of the release commit of 1.0.1, before that commit was made,
+in a build folder of its own, on release 1.0's final database
+(``/var/cache`` build of release 1.0, byte for byte the signed-off
+database) and its extracted parasitics:
+``make -f flow/views.mk -j 4 views-compare view-models VIEW_THREADS=3``
+with the database named by ``VIEW_DB``, 10:51 to 11:26 on 2026-12-26. The
+block's timing was then compared with the timing of release 1.0's sign-off
+run (``make views-block-signoff``), the bad inputs were run
+(``make views-compare-bad views-block-signoff-bad``), and
+``scripts/read_views.tcl`` read the views. The release run of 1.0.1
+builds the views again in its own build folder; its record (`Release
+1.0.1 <release-1.0.1.rst>`_) says whether its files and figures are
+these.
 
-``READ_DIR`` names the folder for the top's wrapper (``build/pmm/reading``
-if unset). The script sets no thread count. This reading wrote its wrapper
-outside the build folder, took 14 s with a peak of about 120 MB and ended
-with exit status 0.
+How the models are built
+------------------------
 
-How the views are built
------------------------
+For each corner (SS, FF, TT) and mode (``func``, ``shift``), in OpenROAD
+sessions that each hold that corner and mode alone:
 
-The first views, built for the second pass, could not be read by a top.
-Their constraints referenced register pins inside the block and held the
-functional mode alone, without reasons. Their models left the derates out
-of every setup and hold value and gave the supplies as signal inputs, and
-their abstract obstructed M9 over the supply pins. The view scripts were
-changed then, and the views of this database come from those scripts.
+1. **Raw model.** ``flow/views_lib.tcl`` writes the model with
+   ``write_timing_model`` from the mode's constraints without port
+   drivers (``constraints/views.sdc``), as release 1.0's scripts did, and
+   adds the block's derates to the setup and hold values. The functional
+   raw models equal release 1.0's models apart from the library name.
+2. **The block's own port timing.** ``flow/views_ports.tcl`` times the
+   final database under the mode's constraints as sign-off reads them
+   (port drivers and loads, propagated clocks, on-chip variation,
+   recovery, removal and gated-clock checks) and writes each port's worst
+   setup and hold slack for each edge of its signal, with the path's clock
+   and far pin.
+3. **The raw model at the top.** ``flow/views_top.tcl`` builds a top that
+   holds the block alone, reads the model, the kit's port driver and the
+   mode's constraints for the top (``pmm_func.sdc`` or ``pmm_shift.sdc``,
+   written by ``flow/views_sdc.tcl``), and writes the same table.
+4. **Fit.** ``flow/views_fit.py`` moves each input's setup and hold value
+   and each output's clock-to-output table, edge by edge, by what the top
+   read better or worse than the block, plus a margin of 0.1 ps. The late
+   model's tables move by the setup difference over the top's late derate
+   (1.05), the early model's by the hold difference over the early derate
+   (0.95), since the top derates these arcs; the setup and hold values are
+   the same in both models. Every timed row was fitted, and the script
+   fails on a row that only one side times.
+5. **Comparison.** ``flow/views_top.tcl`` reads the fitted models, the
+   late one with ``read_liberty -max`` and the early one with ``-min``,
+   and ``scripts/compare_views.py`` compares every port, check and edge
+   with the block's own timing at each corner and mode. It fails on a row
+   that reads more than 1 ps better at the top, on a row or port that one
+   side lacks, and on a corner or mode that it can't read.
 
-The constraints for the top are written per mode (``pmm_func.sdc`` and
-``pmm_shift.sdc``) from the committed constraints, reasons included. Each
-budget counts from a virtual copy of its clock (``clk_registers`` and
-``cfg_clk_registers``) whose latency is the early and late arrival at the
-register nearest the block's mean. Those arrivals are taken at each corner
-in the model's own session, with the block's derates and without a port
-driver, and the variable ``pmm_corner`` picks the corner. The two files
-differ from the fourth pass's only in those arrivals.
+Every timing session of the views reads the kit's sequential libraries
+with the open-gate condition ``(ENA) + (!ENA * SE)`` taken off the CLK to
+GCLK arcs of the ICG cells (``flow/views_liberty.py``, into the build
+folder). With the condition, OpenSTA passes no rising edge through a clock
+gate whose SE is held at 1, so in shift mode the registers behind the
+gates went untimed: the first run of these scripts, without this step,
+picked ``retire_data[165]`` as the shift-mode budget reference where
+sign-off picks ``g_bank[0].bank.s1_link[27]``, and its shift-mode port
+timing differed from sign-off's by up to 1.08 ps. With it, both modes
+pick the same reference as sign-off and agree with it (below). The
+functional raw models and port timing are byte for byte those of the first
+run.
 
-``write_timing_model`` writes every arc without derates, and a derate at
-the top reaches a model's clock-to-output arcs but never its setup and hold
-values. Each setup and hold value is therefore moved by what the derates
-take from the latest or earliest arrival that its port's paths allow,
-measured without common-path credit. The model logs of this build give
-these moves, with no value left without a path:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Corner
-     - Setup values (742)
-     - Hold values (738)
-     - Fourth pass, setup and hold
-   * - SS
-     - +1.5 to +37.3 ps
-     - +4.9 to +25.8 ps
-     - up to +39.0 ps, up to +25.7 ps
-   * - FF
-     - +0.8 to +22.7 ps
-     - +3.2 to +17.6 ps
-     - up to +22.9 ps, up to +18.2 ps
-   * - TT
-     - +1.1 to +27.7 ps
-     - +3.8 to +20.7 ps
-     - up to +28.5 ps, up to +20.3 ps
-
-The other views are these:
+What a parent reads
+-------------------
 
 .. list-table::
    :header-rows: 1
 
-   * - View
-     - Contents, as read in this reading
-   * - Models (``pmm_ss.lib``, ``pmm_ff.lib``, ``pmm_tt.lib``)
-     - ``VDD`` and ``VSS`` as ``pg_pin`` with a ``voltage_map`` of 0.63,
-       0.77 and 0.70 V, and the outline's 63,327.064 um2 as the area
-   * - Abstract (``pmm.lef``)
-     - ``SIZE 296.892 BY 213.3``, M9 free apart from the supply pins, M1 to
-       M8 and the four threshold-voltage layers obstructed over the whole
-       outline, since the block's M8 mesh lies under the pins. The file is
-       byte for byte the fourth pass's abstract.
-   * - Netlist (``pmm.v``)
-     - written from the final database without the cells that have no
-       signal pin (16.5 MB, 16,021 scan flops), byte for byte equal to
-       sign-off's ``final.v``
-   * - Parasitics (``pmm_ss.spef``, ``pmm_ff.spef``, ``pmm_tt.spef``)
-     - one extraction with the kit's single set of RC rules (141,054 routed
-       signal nets), copied for FF and TT, each equal to sign-off's file
-       for its corner apart from the date line
-   * - GDS (``pmm.gds``)
-     - the final stage's GDS, byte for byte
+   * - Analysis at the top
+     - Files
+   * - Functional mode, corner C, late paths and setup
+     - ``pmm_C_func_late.lib`` (``read_liberty -corner C -max``) with
+       ``pmm_func.sdc`` and ``::pmm_corner`` set to C
+   * - Functional mode, corner C, early paths and hold
+     - ``pmm_C_func_early.lib`` (``read_liberty -corner C -min``) with the
+       same constraints
+   * - Scan shift, corner C
+     - ``pmm_C_shift_late.lib`` (``-max``) and ``pmm_C_shift_early.lib``
+       (``-min``) with ``pmm_shift.sdc``
+   * - Placement and routing
+     - ``pmm.lef``
+   * - Flat timing, simulation, equivalence
+     - ``pmm.v`` with ``pmm_C.spef``
 
-Under ideal clocks the timer takes the block's tree out of the models'
-arcs, so a top must propagate its clocks through the block's pins. The
-reading does that by setting ``clock_tree_built`` before it reads the
-constraints.
+The shift models cover every port in shift mode, the scan ports included,
+and the comparison holds there too. A functional model read with the
+shift constraints, or the other way round, was not compared.
 
-What was compared
------------------
+The comparison
+--------------
 
-Ports and directions agree everywhere::
+``views comparison: pass``: 20,700 rows of port, check and edge on 888
+ports (every signal port but the two clocks) at three corners and two
+modes, tolerance 1.0 ps. Every timed row reads between 0.10 ps and
+0.10 ps worse at the top than in the block (the fit's margin), in every
+interface, corner and mode. The rows that neither side times are the same
+in every case: ``scan_en``, the reset pins' hold (and in shift mode their
+setup, since the mode holds them constant), the unread inputs
+``reg_wdata[13]`` to ``reg_wdata[31]`` and the constant outputs
+``fe_partial_macrotiles[5]``, ``[11]``, ``[17]`` and ``[23]``.
 
-    LEF           890 ports, 0 missing, 0 extra, 0 with another direction
-    Liberty ss    890 ports, 0 missing, 0 extra, 0 with another direction
-    Liberty ff    890 ports, 0 missing, 0 extra, 0 with another direction
-    Liberty tt    890 ports, 0 missing, 0 extra, 0 with another direction
-    Supply pins: LEF VSS GROUND VDD POWER
-    Supply pins: Liberty ss VSS ground VDD power
-    Supply pins: Liberty ff VSS ground VDD power
-    Supply pins: Liberty tt VSS ground VDD power
-
-Every signal pin lies on the edge, layer and span that the pin script and
-the specification's floorplan give it (0 pins off their place), on an
-outline of 296.892 x 213.3 um. The west edge holds 113 pins and the east
-edge 33, both on M4, and the north edge holds 88 and the south edge 656, both
-on M5. The pins are where the fourth pass had them.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Group
-     - Edge and layer
-     - Span from the floorplan (um)
-     - Pins found (um)
-   * - ``cfg_clk``, ``cfg_rst_n``, ``reg_``
-     - west, M4
-     - 32.0 to 102.4
-     - 32.412 to 101.964
-   * - ``fe_``
-     - west, M4
-     - 106.7 to 181.3
-     - 107.868 to 180.108
-   * - ``tiler_`` engine 0
-     - north, M5
-     - 118.4 to 147.4
-     - 118.764 to 147.132
-   * - ``clk``, ``rst_n``
-     - north, M5
-     - 147.9 to 148.9
-     - 148.188 to 148.716
-   * - ``tiler_`` engine 1
-     - north, M5
-     - 149.4 to 178.4
-     - 149.772 to 178.092
-   * - ``raster_`` core k
-     - south, M5
-     - 37.1k to 37.1(k+1)
-     - each core within its span, 1.212 to 295.692 in all
-   * - ``scan_en``, ``scan_in``, ``scan_out``
-     - east, M4
-     - 64.0 to 149.3
-     - 65.292 to 147.996
-
-The supply pins are 49 ``VSS`` stripes from x = 3.0 to 291.0 um and 48
-``VDD`` stripes from x = 6.0 to 288.0 um, all on M9, 2.0 um wide at a
-pitch of 6.0 um per rail and running from y = 2.151 to 211.149 um.
-
-Clock latency
-~~~~~~~~~~~~~
-
-The tree figures are the models' ``min_clock_tree_path`` and
-``max_clock_tree_path`` of a rising edge, without derates. The budget
-reference is the early and late arrival, with derates, of the register
-nearest the mean, and its midpoint. Sign-off's figure is the arrival at its
-own reference register. The clock report is the block's own report on the
-final database (flops, without derates), which was made at SS and FF only.
-All figures are in ps.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Corner
-     - ``clk`` tree in the model
-     - ``clk`` reference (midpoint)
-     - ``clk`` at sign-off
-     - ``clk`` clock report
-     - ``cfg_clk`` tree in the model
-     - ``cfg_clk`` reference (midpoint)
-     - ``cfg_clk`` at sign-off
-     - ``cfg_clk`` clock report
-   * - SS
-     - 226.4 to 299.1
-     - 229.4, 267.8 (248.6)
-     - 263.7
-     - 239.9 to 315.6
-     - 43.1 to 51.7
-     - 42.5, 51.5 (47.0)
-     - 61.0
-     - 56.2 to 66.3
-   * - FF
-     - 156.6 to 227.3
-     - 165.0, 192.3 (178.7)
-     - 185.8
-     - 163.1 to 235.0
-     - 31.1 to 37.8
-     - 31.3, 37.5 (34.4)
-     - 40.3
-     - 36.9 to 44.0
-   * - TT
-     - 180.7 to 250.6
-     - 187.1, 217.1 (202.1)
-     - 211.8
-     - not made
-     - 35.1 to 42.2
-     - 35.1, 41.8 (38.5)
-     - 47.0
-     - not made
-
-Every tree is within the 350 ps limit. The ``clk`` tree's latest sink
-reads 10.6 ps earlier than in the fourth pass's models at SS and FF
-(309.7 and 237.9 ps then) and 10.5 ps earlier at TT (261.1 ps then), and
-its earliest 2.0, 6.7 and 4.5 ps earlier. The reference midpoints moved
-less, by 1.6 to 2.1 ps. The ``cfg_clk`` figures moved by 1.0 ps or less.
-
-The models read 13.5 ps (earliest) and 16.5 ps (latest) below the clock
-report at SS, and 6.5 and 7.7 ps below it at FF, against 13.6, 16.6, 6.6
-and 7.7 ps in the fourth pass. ``cfg_clk`` reads 13.1 and 14.6 ps below at
-SS (12.9 and 14.4 ps before). The two sessions differ in the clock port's
-driver. The clock report reads the functional constraints with their
-``BUFx4_ASAP7_75t_R`` port driver, as sign-off does, while the models'
-session leaves the driver out. The tree figures are scalars, so the slew
-that a top's own driver gives the clock pin does not reach them. The same
-gap shows at the register that the SS model takes as its reference
-(``g_bank[7].bank.buffer_data[0][61]``), which sign-off reports at
-263.7 ps, 15.1 ps above the model's midpoint, as in the fourth pass. The
-earliest and latest ``clk`` registers of the models' sessions are those
-of sign-off at FF and TT
-(``tracker.rank.group[3].hold1[7].register.present.count[14]`` and
-``stack0.cache[13][10]``). At SS the earliest agrees
-(``stack1.staged_page[2][0]``), and sign-off's latest is
-``stack0.cache[15][7]`` where the model's session has
-``stack0.cache[13][10]``.
-
-Arrivals at sample outputs in the top, late paths, fall from SS to FF with
-TT between, so no model carries another corner's arcs. The ``clk``
-outputs arrive 0.5 to 3.7 ps earlier than in the fourth pass's reading,
-and ``reg_ack`` is unchanged.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Output
-     - SS (ps)
-     - FF (ps)
-     - TT (ps)
-   * - ``tiler_page_id[0]``
-     - 499.2
-     - 318.6
-     - 381.6
-   * - ``raster_dispatch_valid[0]``
-     - 511.5
-     - 317.8
-     - 386.0
-   * - ``reg_ack``
-     - 240.7
-     - 134.4
-     - 172.1
-   * - ``fe_partial_valid``
-     - 519.5
-     - 324.3
-     - 393.0
-
-Port slack
-~~~~~~~~~~
-
-Each row compares the top's slack at the port that is worst at sign-off
-(``timing/func/CORNER/sta.tsv`` of the sign-off run, which lists each
-endpoint's worst path) with sign-off's figure for it. Slacks are in ps,
-setup first and hold second. Where sign-off's worst port differs between
-corners, the row names each.
+The worst port of each interface in functional mode, setup and hold, at
+the top and in the block (ps):
 
 .. list-table::
    :header-rows: 1
 
    * - Interface
-     - Ports, setup and hold
-     - SS sign-off
-     - SS top
-     - FF sign-off
-     - FF top
-     - TT sign-off
-     - TT top
+     - Check
+     - SS top / block
+     - FF top / block
+     - TT top / block
    * - ``tiler_`` inputs
-     - ``tiler_pop_valid[1]`` (``[0]`` at FF), ``tiler_link_data[38]``
-       (``tiler_pop_valid[1]`` at FF)
-     - 166.1, 61.1
-     - 183.2, 50.4
-     - 429.5, 8.8
-     - 437.9, 3.8
-     - 337.3, 29.2
-     - 349.3, 22.9
+     - hold
+     - 61.0 / 61.1 (``tiler_link_data[38]``)
+     - 8.7 / 8.8 (``tiler_pop_valid[1]``)
+     - 29.1 / 29.2 (``tiler_link_data[38]``)
+   * - ``tiler_`` inputs
+     - setup
+     - 166.0 / 166.1 (``tiler_pop_valid[1]``)
+     - 429.4 / 429.5 (``tiler_pop_valid[0]``)
+     - 337.2 / 337.3 (``tiler_pop_valid[1]``)
    * - ``tiler_`` outputs
-     - ``tiler_page_valid[0]``, ``tiler_link_ready[0]``
-       (``tiler_page_id[6]`` at FF)
-     - 401.7, 142.9
-     - 345.1, 143.5
-     - 547.6, 81.9
-     - 511.3, 75.4
-     - 496.1, 104.8
-     - 453.2, 102.7
+     - hold
+     - 142.8 / 142.9 (``tiler_link_ready[0]``)
+     - 81.8 / 81.9 (``tiler_page_id[6]``)
+     - 104.7 / 104.8 (``tiler_link_ready[0]``)
+   * - ``tiler_`` outputs
+     - setup
+     - 401.6 / 401.7 (``tiler_page_valid[0]``)
+     - 547.5 / 547.6 (``tiler_page_valid[0]``)
+     - 496.0 / 496.1 (``tiler_page_valid[0]``)
    * - ``raster_`` inputs
-     - ``raster_retire_data[239]`` (``[250]`` at FF),
-       ``raster_retire_data[52]`` (``[19]`` at FF and TT)
-     - 246.3, 30.1
-     - 265.6, 19.2
-     - 380.5, 5.4
-     - 389.0, 0.1
-     - 334.5, 14.5
-     - 347.5, 7.2
+     - hold
+     - 30.0 / 30.1 (``raster_retire_data[52]``)
+     - 5.3 / 5.4 (``raster_retire_data[19]``)
+     - 14.4 / 14.5 (``raster_retire_data[19]``)
+   * - ``raster_`` inputs
+     - setup
+     - 246.2 / 246.3 (``raster_retire_data[239]``)
+     - 380.4 / 380.5 (``raster_retire_data[250]``)
+     - 334.4 / 334.5 (``raster_retire_data[239]``)
    * - ``raster_`` outputs
-     - ``raster_retire_ready[7]``, ``raster_dispatch_data[311]``
-     - 100.3, 104.9
-     - 22.9, 119.9
-     - 299.0, 50.0
-     - 253.7, 51.7
-     - 230.5, 70.8
-     - 174.1, 77.4
+     - hold
+     - 104.8 / 104.9 (``raster_dispatch_data[311]``)
+     - 49.9 / 50.0 (``raster_dispatch_data[311]``)
+     - 70.7 / 70.8 (``raster_dispatch_data[311]``)
+   * - ``raster_`` outputs
+     - setup
+     - 100.2 / 100.3 (``raster_retire_ready[7]``)
+     - 298.9 / 299.0 (``raster_retire_ready[7]``)
+     - 230.4 / 230.5 (``raster_retire_ready[7]``)
    * - ``reg_`` inputs
-     - ``reg_req``, ``reg_addr[3]``
-     - 9,150.4, 35.6
-     - 9,166.3, 24.9
-     - 9,271.9, 10.7
-     - 9,279.1, 5.5
-     - 9,229.1, 22.6
-     - 9,239.3, 15.5
+     - hold
+     - 35.5 / 35.6 (``reg_addr[3]``)
+     - 10.6 / 10.7 (``reg_addr[3]``)
+     - 22.5 / 22.6 (``reg_addr[3]``)
+   * - ``reg_`` inputs
+     - setup
+     - 9150.3 / 9150.4 (``reg_req``)
+     - 9271.8 / 9271.9 (``reg_req``)
+     - 9229.0 / 9229.1 (``reg_req``)
    * - ``reg_`` outputs
-     - ``reg_ack``, ``reg_rdata[22]``
-     - 9,246.7, 100.1
-     - 9,211.8, 123.6
-     - 9,325.2, 48.6
-     - 9,306.9, 59.4
-     - 9,296.8, 67.1
-     - 9,273.0, 83.2
+     - hold
+     - 100.0 / 100.1 (``reg_rdata[22]``)
+     - 48.5 / 48.6 (``reg_rdata[22]``)
+     - 67.0 / 67.1 (``reg_rdata[22]``)
+   * - ``reg_`` outputs
+     - setup
+     - 9246.6 / 9246.7 (``reg_ack``)
+     - 9325.1 / 9325.2 (``reg_ack``)
+     - 9296.7 / 9296.8 (``reg_ack``)
    * - ``fe_`` outputs
-     - ``fe_overflow_valid``, ``fe_partial_macrotiles[9]``
-     - 312.1, 99.0
-     - 248.3, 101.9
-     - 478.9, 47.8
-     - 438.4, 43.4
-     - 418.3, 66.9
-     - 370.2, 65.4
+     - hold
+     - 98.9 / 99.0 (``fe_partial_macrotiles[9]``)
+     - 47.7 / 47.8 (``fe_partial_macrotiles[9]``)
+     - 66.8 / 66.9 (``fe_partial_macrotiles[9]``)
+   * - ``fe_`` outputs
+     - setup
+     - 312.0 / 312.1 (``fe_overflow_valid``)
+     - 478.8 / 478.9 (``fe_overflow_valid``)
+     - 418.2 / 418.3 (``fe_overflow_valid``)
    * - ``scan_`` inputs
-     - ``scan_in[1]``, ``scan_in[11]``
-     - 692.0, 22.5
-     - 710.7, 10.0
-     - 773.3, 11.1
-     - 782.2, 5.5
-     - 741.8, 16.7
-     - 754.6, 9.6
+     - hold
+     - 22.4 / 22.5 (``scan_in[11]``)
+     - 11.0 / 11.1 (``scan_in[11]``)
+     - 16.6 / 16.7 (``scan_in[11]``)
+   * - ``scan_`` inputs
+     - setup
+     - 691.9 / 692.0 (``scan_in[1]``)
+     - 773.2 / 773.3 (``scan_in[1]``)
+     - 741.7 / 741.8 (``scan_in[1]``)
    * - ``scan_`` outputs
-     - ``scan_out[3]``, ``scan_out[14]``
-     - 554.4, 148.4
-     - 491.6, 153.0
-     - 709.4, 72.8
-     - 669.2, 68.4
-     - 651.7, 100.6
-     - 604.2, 99.7
-   * - Resets, bound of 1.25 ns
-     - ``rst_n``
-     - 1,177.4
-     - 1,444.3
-     - 1,216.4
-     - 1,413.7
-     - 1,202.9
-     - 1,423.0
+     - hold
+     - 148.3 / 148.4 (``scan_out[14]``)
+     - 72.7 / 72.8 (``scan_out[14]``)
+     - 100.5 / 100.6 (``scan_out[14]``)
+   * - ``scan_`` outputs
+     - setup
+     - 554.3 / 554.4 (``scan_out[3]``)
+     - 709.3 / 709.4 (``scan_out[3]``)
+     - 651.6 / 651.7 (``scan_out[3]``)
+   * - Reset pins
+     - setup
+     - 1177.3 / 1177.4 (``rst_n``)
+     - 1216.3 / 1216.4 (``rst_n``)
+     - 1202.8 / 1202.9 (``rst_n``)
 
-TT lies between SS and FF in every row, and no port reads a negative slack
-in the top at any corner. The differences have these causes, as far as the
-files show them:
+The whole table, for both modes, is the summary at the head of the
+comparison's report (``build/pmm/views-check/compare.txt``), whose excerpt
+is in the record of the release run.
 
-- Input setup reads 15.9 to 19.3 ps better in the top at SS (7.2 to 8.9 ps
-  at FF, 10.2 to 13.1 ps at TT), and input hold reads 10.7 to 12.5 ps
-  worse (4.9 to 5.6 ps at FF, 6.3 to 7.3 ps at TT). In the fourth pass's
-  reading these were 15.8 to 20.8 ps and 9.5 to 11.8 ps at SS. They follow
-  the size of the clock port driver's gap above. The budget's virtual
-  clock launches at arrivals measured without the driver, while sign-off
-  launches from its reference register behind the driver. The setup and
-  hold values are also scalars, which take no account of the input
-  driver's slew, and the hold values carry the derates without
-  common-path credit.
-- The false hold violation on ``scan_in[13]`` no longer shows. In the
-  fourth pass's views the top read that port's hold into the scan input of
-  ``stack1.init_done`` as -1.3, -3.4 and -0.6 ps at SS, FF and TT, where
-  sign-off gave +9.0, +2.8 and +5.9 ps. The ECO stage's hold repair in
-  shift mode put a hold buffer (``hold10183``, an
-  ``HB4xp67_ASAP7_75t_L``) between ``scan_in[13]`` and its input buffer,
-  and sign-off now gives that path +84.6, +40.1 and +57.1 ps. The cause,
-  the input hold error of the models, stays. The lowest hold slack that
-  the top reads is 0.1 ps on ``raster_retire_data[19]`` at FF, where
-  sign-off gives 5.4 ps. Time such a path flat before you add delay at
-  the top.
-- Output setup reads worse in the top, by 56.6 to 77.5 ps on the ``clk``
-  outputs and 35.0 ps on the ``reg_`` outputs at SS (36.3 to 45.3 and
-  18.4 ps at FF, 42.9 to 56.4 and 23.8 ps at TT), against 57.5 to 78.5 and
-  34.8 ps at SS in the fourth pass's reading. The virtual clock captures a
-  setup check at the reference register's early arrival without the port
-  driver (229.4 ps at SS), where sign-off's own reference arrival is
-  263.7 ps. The models' output pins also add their own capacitance to the
-  budgeted load, 8.1 fF on ``raster_retire_ready[7]`` beside 20 fF and
-  8.0 fF on ``tiler_page_valid[0]`` beside 5 fF (7.4 and 7.5 fF in the
-  fourth pass). ``fe_overflow_valid`` has a pin of 0.3 fF and still reads
-  63.8 ps worse at SS, so the rest of the difference was not traced in this
-  reading.
-- Output hold reads from 0.6 to 23.6 ps better in the top at SS, and from
-  6.5 ps worse (``tiler_page_id[6]``) to 10.8 ps better at FF, where the
-  fourth pass's reading gave 3.9 ps worse to 11.0 ps better. A model keeps
-  one clock-to-output table per output edge (one ``cell_rise`` and one
-  ``cell_fall`` on ``reg_rdata[22]``), so the top's early path is that table
-  with the early derate rather than the block's earliest path. The model is
-  optimistic on hold by more than the top's 8 ps uncertainty on the ``reg_``
-  outputs (23.6 ps at SS, 10.8 ps at FF, 16.1 ps at TT) and on the
-  ``raster_`` outputs at SS (14.9 ps). The ``reg_`` figure at SS is the
-  fourth pass's, and the ``raster_`` figure at SS grew by 0.8 ps. Every
-  other hold difference at FF is within 8 ps.
-- The reset pins' bound ignores clock latency, but the model folds the
-  clock's arrival at the synchronizer into a setup value against the
-  clock, and ``-ignore_clock_latency`` cannot take it out at the top. The
-  SS model gives ``rst_n`` a setup value of -216.3 ps rising and -195.7 ps
-  falling, while sign-off reports ``core_reset.stage1`` clocked at
-  286.0 ps. So the top reads ``rst_n`` 266.9 ps better at SS (197.3 ps at
-  FF, 220.1 ps at TT, against 270.6, 200.2 and 223.1 ps in the fourth
-  pass), and ``cfg_rst_n`` 52.0 ps better (1,247.6 against 1,195.6 ps).
-  Both keep over 1.17 ns of slack at sign-off.
+What the fit removed
+--------------------
 
-The models' sessions report 267 drivers without parasitics at each corner
-(``Found 267 unannotated drivers``), as in the fourth pass. The ECO stage
-found the same count before its repair. They were not traced in this
-reading; a later session on the same database and SS parasitics
-(``report_parasitic_annotation -report_unannotated``) found that each of
-them drives nothing: 128 unused read-data bits of the 256x128 macros, 120
-dummy clock loads and the 19 unread inputs ``reg_wdata[13]`` to
-``reg_wdata[31]``.
-
-Changes from the fourth pass's reading
---------------------------------------
+The raw models, read at the top the same way, gave these differences from
+the block's own timing in functional mode (top less block, ps; positive
+reads better at the top). They are the comparison's own report on the raw
+models, one of its bad inputs below.
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure
-     - Fourth pass
-     - Fifth pass with the ECO stage
-   * - Exit status, time of the reading
-     - 0, 16 s
-     - 0, 14 s
-   * - ``clk`` tree in the SS model
-     - 228.4 to 309.7 ps
-     - 226.4 to 299.1 ps
-   * - ``clk`` reference midpoint at SS, sign-off's reference arrival
-     - 250.2 ps, 265.3 ps
-     - 248.6 ps, 263.7 ps
-   * - Worst hold in the top (port, corner)
-     - -3.4 ps (``scan_in[13]``, FF)
-     - +0.1 ps (``raster_retire_data[19]``, FF)
-   * - ``scan_in[13]`` hold at sign-off, SS, FF, TT
-     - 9.0, 2.8, 5.9 ps
-     - 84.6, 40.1, 57.1 ps
-   * - ``reg_`` output hold, top less sign-off, SS, FF, TT
-     - 23.6, 11.0, 15.8 ps
-     - 23.6, 10.8, 16.1 ps
-   * - Largest output pin capacitance
-     - 9.1 fF (``raster_dispatch_valid[7]``)
-     - 9.6 fF (``raster_dispatch_valid[7]``)
-   * - Netlist
-     - 16.5 MB, 16,021 scan flops
-     - 16.5 MB, 16,021 scan flops
-   * - Abstract
-     - 890 ports, 0 off their place
-     - the same file
+   * - Interface
+     - Check
+     - SS
+     - FF
+     - TT
+   * - ``tiler_`` inputs
+     - hold
+     - -12.48 to -8.91
+     - -5.67 to -4.76
+     - -7.16 to -5.33
+   * - ``tiler_`` inputs
+     - setup
+     - +17.10 to +21.22
+     - +8.36 to +9.39
+     - +11.96 to +14.00
+   * - ``tiler_`` outputs
+     - hold
+     - -3.77 to +16.50
+     - -7.27 to +3.52
+     - -5.72 to +8.82
+   * - ``tiler_`` outputs
+     - setup
+     - -58.57 to -55.56
+     - -37.32 to -36.34
+     - -44.11 to -42.42
+   * - ``raster_`` inputs
+     - hold
+     - -16.53 to -8.93
+     - -6.90 to -4.76
+     - -9.20 to -5.34
+   * - ``raster_`` inputs
+     - setup
+     - +17.11 to +25.15
+     - +8.20 to +10.50
+     - +11.96 to +15.91
+   * - ``raster_`` outputs
+     - hold
+     - +12.26 to +34.72
+     - +0.16 to +10.71
+     - +4.97 to +19.57
+   * - ``raster_`` outputs
+     - setup
+     - -80.87 to -71.59
+     - -47.48 to -44.84
+     - -58.73 to -53.81
+   * - ``reg_`` inputs
+     - hold
+     - -10.83 to -8.98
+     - -5.27 to -4.58
+     - -7.10 to -6.03
+   * - ``reg_`` inputs
+     - setup
+     - +14.57 to +16.30
+     - +6.65 to +7.27
+     - +9.26 to +10.23
+   * - ``reg_`` outputs
+     - hold
+     - +21.54 to +26.28
+     - +9.31 to +11.12
+     - +13.99 to +16.82
+   * - ``reg_`` outputs
+     - setup
+     - -35.02 to -32.90
+     - -18.64 to -18.15
+     - -23.81 to -22.76
+   * - ``fe_`` outputs
+     - hold
+     - +0.55 to +10.33
+     - -5.73 to -0.58
+     - -3.12 to +3.16
+   * - ``fe_`` outputs
+     - setup
+     - -65.40 to -63.47
+     - -40.72 to -40.33
+     - -48.74 to -47.92
+   * - ``scan_`` inputs
+     - hold
+     - -15.96 to -9.26
+     - -6.52 to -4.86
+     - -8.70 to -5.54
+   * - ``scan_`` inputs
+     - setup
+     - +16.49 to +24.48
+     - +7.32 to +10.06
+     - +10.34 to +15.38
+   * - ``scan_`` outputs
+     - hold
+     - +0.15 to +26.98
+     - -5.86 to +13.32
+     - -3.19 to +18.46
+   * - ``scan_`` outputs
+     - setup
+     - -65.56 to -33.76
+     - -40.82 to -18.70
+     - -48.97 to -23.58
+   * - Reset pins
+     - setup
+     - +51.64 to +266.85
+     - +37.09 to +197.32
+     - +41.90 to +220.23
+
+Their causes, as far as the paths show them:
+
+- **Input setup better, input hold worse.** The constraints for the top
+  launch each input budget from a virtual clock whose latency is the
+  reference register's arrival measured without the clock port's driver
+  (229.4 and 267.8 ps at SS), while the block launches it from the same
+  register behind the ``BUFx4_ASAP7_75t_R`` driver (284.8 ps late at SS on
+  ``raster_retire_data[52]``'s path). The models' setup and hold values
+  are scalars taken with an ideal input slew.
+- **Resets.** The reset bound ignores clock latency, but the raw model
+  folds the clock's arrival at each synchronizer into the setup value,
+  which ``-ignore_clock_latency`` can't take out at the top: ``rst_n`` read
+  266.9 ps better at SS, ``cfg_rst_n`` 51.6 ps.
+- **Output setup worse.** The block captures an output's setup check at
+  the reference register's late arrival with the port driver: on
+  ``fe_overflow_valid`` at SS, ``g_bank[0].bank.s1_link[27]`` at
+  284.8 ps after the edge, slack 312.1 ps. The top captures it at the
+  virtual clock's early latency, 229.4 ps. The 55.4 ps between them, and
+  the clock port driver's delay into the model's clock pin against the
+  block's, make up the 63.5 to 65.4 ps that every ``fe_`` output read
+  worse at SS; ``fe_overflow_valid``'s path (launch at 283.8 ps, data at
+  632.7 ps) has nothing of its own in it. The other ``clk`` outputs read
+  worse by the same mechanism, and the ``raster_`` outputs more, with
+  their model pins' capacitance on top of the 20 fF budget.
+- **Output hold better.** A raw model has one clock-to-output table per
+  output edge, taken from the latest path; the top's early path is that
+  table with the early derate, not the block's earliest path. The
+  ``raster_`` and ``reg_`` outputs read up to 34.7 and 26.3 ps better at
+  SS, more than the 8 ps hold uncertainty.
+
+After the fit no port reads worse at the top than the margin, so no
+pessimism above 20 ps is left to trace.
+
+Checks on bad inputs
+--------------------
+
+``make views-compare-bad views-block-signoff-bad`` failed on each bad
+input, on the figure that the input spoils:
+
+- the raw models at every corner and mode (as release 1.0's scripts wrote
+  the models): 9,701 failures, among them ``FAIL ss_func reg_rdata[22]
+  hold (rise): 126.0 ps at the top, 100.1 ps in the block, +25.9 ps
+  better``;
+- the fitted SS functional early model with the clock-to-output of
+  ``reg_rdata[22]`` made 5 ps slower on both edges
+  (``tests/cases/model_defects.py``): 2 failures, on that port's hold;
+- both fitted SS functional models with the hold values of
+  ``raster_retire_data[19]`` made 5 ps lower: 2 failures, on that port's
+  hold;
+- a comparison with the top's reading missing: ``ss_func: could not be
+  read``;
+- the block's timing with ``reg_ack``'s setup rows moved by 1 ps, against
+  sign-off: ``FAIL ss_func reg_ack setup``.
+
+``python3 -m unittest discover -s tests/views`` (in CI) runs the fit, the
+comparison and the library step on small cases in ``tests/cases/views/``,
+passing and bad.
+
+The block's timing against sign-off's
+-------------------------------------
+
+``make views-block-signoff`` against release 1.0's sign-off run: every
+output's setup and hold slack equals sign-off's in all six corners and
+modes (986 each), and so does each input's worst path where sign-off lists
+a path from that port to the same endpoint (596 to 616 ports by case),
+largest difference 0.006 ps (FF, shift); every path that sign-off lists
+from an input is no worse than the port's worst here. Sign-off lists each
+endpoint's worst paths, so an input whose paths are nowhere the worst at
+their endpoint is not listed there, and its figure rests on the project's
+session alone.
+
+Ports, pins and clocks
+----------------------
+
+``scripts/read_views.tcl`` (exit status 0) read the netlist, the abstract
+and the twelve models: 890 ports each, 0 missing, 0 extra, 0 with another
+direction, and ``VDD`` and ``VSS`` as supply pins in every model and in
+the abstract. Every signal pin lies on the edge, layer and span that the
+floorplan gives it (0 off their place): 113 on the west edge and 33 on the
+east edge on M4, 88 on the north edge and 656 on the south edge on M5. The
+supply pins are 49 ``VSS`` and 48 ``VDD`` stripes on M9, 2.0 um wide at a
+pitch of 6.0 um per rail. M1 to M8 and the four threshold-voltage layers
+are obstructed over the whole outline.
+
+The clock figures are those of release 1.0's models, in both modes (ps;
+tree without derates, budget reference early and late with derates and
+without the port driver, and sign-off's reference arrival):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk`` tree
+     - ``clk`` reference
+     - sign-off
+     - ``cfg_clk`` tree
+     - ``cfg_clk`` reference
+     - sign-off
+   * - SS
+     - 226.4 to 299.1
+     - 229.4, 267.8
+     - 263.7
+     - 43.1 to 51.7
+     - 42.5, 51.5
+     - 61.0
+   * - FF
+     - 156.6 to 227.3
+     - 165.0, 192.3
+     - 185.8
+     - 31.1 to 37.8
+     - 31.3, 37.5
+     - 40.3
+   * - TT
+     - 180.7 to 250.6
+     - 187.1, 217.1
+     - 211.8
+     - 35.1 to 42.2
+     - 35.1, 41.8
+     - 47.0
+
+Every tree is within the 350 ps limit. ``pmm_func.sdc`` and
+``pmm_shift.sdc`` are byte for byte release 1.0's.
 
 What was not checked
 --------------------
 
-- No top was built. The reading times one instance with its ports brought
-  straight out, with the constraints' own drivers and loads.
-- Shift mode is not modelled. Its constraints were read once for their
-  clocks (``clk``, ``cfg_clk`` and their two virtual copies, each at
-  10,000 ps) and not timed. Reading constraints a second time in one
-  session gives ``STA-0450`` for the virtual clocks, since
-  ``set_propagated_clock [all_clocks]`` then meets them. A top that reads
-  the constraints once will not see it.
-- The pin shapes in the abstract were not compared with the pins in the
-  GDS, and the GDS was not run through DRC or LVS at a top.
-- Flat timing of the netlist with the parasitics at a top was not run.
+- The bound was compared at the budgets' drivers and loads only. The
+  setup and hold values stay scalars, and the tables keep the latest
+  path's slope against load, so a weaker port driver, a slower clock at
+  the block's pins or another load was not compared.
+- The fit counts on the 5% early and late derates of the constraints for
+  the top on the block's instance.
+- No top was built beyond the block alone with its ports brought out, and
+  flat timing of the netlist at a top was not run.
+- The pin shapes in the abstract were not compared with the GDS, and the
+  GDS was not run through DRC or LVS at a top.
 - The macros' views are typical only, so every arc through a macro, and
   the macros' clock arrivals, are estimates.
-- At the time of this reading the fifth pass with the ECO stage was not
-  signed off: its sign-off run at commit a8ae531 ended in SIGNOFF FAIL, with
-  routing, slack and electrical failing only on their stale pending rows.
-  The run at commit ea71b58 then ended in SIGNOFF PASS with the same
-  figures. Its timing gives setup +5.2 ps at SS and hold +4.6 ps at FF in
-  functional mode, and the worst slew is 0.284 ns against 0.32 ns. The
-  block's clock report gives 75.7 ps of skew at SS and 71.9 ps at FF
-  against the 80 ps limit.

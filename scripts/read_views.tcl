@@ -1,5 +1,6 @@
 # Hand-off views read back at the top
 source flow/settings.tcl
+source flow/views_wrapper.tcl
 
 proc setting {name default} {
     if {[info exists ::env($name)] && $::env($name) ne ""} {
@@ -9,12 +10,11 @@ proc setting {name default} {
 }
 
 set views [setting VIEWS_DIR build/pmm/views]
-set signoff_timing [setting SIGNOFF_TIMING build/signoff/pmm/timing/func]
-set work [setting READ_DIR build/pmm/reading]
+set signoff_timing [setting SIGNOFF_TIMING build/signoff/pmm/timing]
 set design pmm
 set corners {ss ff tt}
+set modes {func shift}
 set insertion_limit_ps 350
-file mkdir $work
 
 proc bits {name range} {
     if {![regexp {\[(\d+):(\d+)\]} $range -> high low]} {
@@ -55,19 +55,12 @@ proc compare_ports {label ports reference} {
 # Read the netlist's ports
 puts "Reading the netlist $views/$design.v"
 set netlist_ports {}
-set declarations {}
-set in [open $views/$design.v]
-while {[gets $in line] >= 0} {
-    if {[regexp {^\s*(input|output|inout)\s+(\[\d+:\d+\]\s+)?([^\s;]+)\s*;} $line -> direction range name]} {
-        lappend declarations [list $direction [string trim $range] $name]
-        foreach bit [bits $name $range] {
-            dict set netlist_ports $bit $direction
-        }
-    } elseif {[regexp {^\s*wire\s} $line]} {
-        break
+foreach declaration [netlist_declarations $views/$design.v] {
+    lassign $declaration direction range name
+    foreach bit [bits $name $range] {
+        dict set netlist_ports $bit $direction
     }
 }
-close $in
 
 # Read the abstract as the top reads it
 puts "Reading the abstract $views/$design.lef"
@@ -85,16 +78,22 @@ foreach mterm [$master getMTerms] {
     dict set lef_ports $name [string tolower [$mterm getIoType]]
 }
 
-# Read each model into its own corner, with the kit's port driver
-define_corners {*}$corners
+# Read every model, each a library of its own: late and early, per corner and mode
 source $platform_dir/liberty_suppressions.tcl
+set models {}
+foreach corner $corners {
+    foreach mode $modes {
+        foreach kind {late early} {
+            lappend models ${design}_${corner}_${mode}_$kind
+        }
+    }
+}
 set lib_ports {}
 set lib_supplies {}
-foreach corner $corners {
-    puts "Reading the model $views/${design}_$corner.lib"
-    read_liberty -corner $corner $views/${design}_$corner.lib
-    read_liberty -corner $corner {*}[glob $platform_dir/lib/NLDM/asap7sc7p5t_INVBUF_RVT_[string toupper $corner]_nldm_*.lib.gz]
-    set cell [[sta::find_liberty ${design}_$corner] find_liberty_cell $design]
+foreach model $models {
+    puts "Reading the model $views/$model.lib"
+    read_liberty $views/$model.lib
+    set cell [[sta::find_liberty $model] find_liberty_cell $design]
     set ports {}
     set supply_ports {}
     set iterator [$cell liberty_port_iterator]
@@ -114,18 +113,18 @@ foreach corner $corners {
         }
     }
     $iterator finish
-    dict set lib_ports $corner $ports
-    dict set lib_supplies $corner $supply_ports
+    dict set lib_ports $model $ports
+    dict set lib_supplies $model $supply_ports
 }
 
 puts "\nPorts and directions against the netlist's"
 compare_ports "LEF" $lef_ports $netlist_ports
-foreach corner $corners {
-    compare_ports "Liberty $corner" [dict get $lib_ports $corner] $netlist_ports
+foreach model $models {
+    compare_ports $model [dict get $lib_ports $model] $netlist_ports
 }
 puts "  Supply pins: LEF $supplies"
-foreach corner $corners {
-    puts "  Supply pins: Liberty $corner [dict get $lib_supplies $corner]"
+foreach model $models {
+    puts "  Supply pins: $model [dict get $lib_supplies $model]"
 }
 
 # Expected edge and layer of each port, and the span along the edge, as the floorplan places them
@@ -272,191 +271,44 @@ foreach box [$master getObstructions] {
 }
 puts "  Obstructions: $obstructed"
 
-# Write a top that holds the block alone, its ports brought out under their own names
-set wrapper $work/${design}_top.v
-set out [open $wrapper w]
-puts $out "module ${design}_top ([join [lmap declaration $declarations {lindex $declaration 2}] {, }]);"
-foreach declaration $declarations {
-    lassign $declaration direction range name
-    puts $out "  $direction $range $name;"
-}
-puts $out "  $design block ([join [lmap declaration $declarations {set name [lindex $declaration 2]; format ".%s(%s)" $name $name}] {, }]);"
-puts $out "endmodule"
-close $out
-read_verilog $wrapper
-link_design ${design}_top
-
-# Read sign-off's port paths at one corner: the worst slack of each port by check
-proc signoff_slacks {corner} {
-    global signoff_timing
-    set file $signoff_timing/[string toupper $corner]/sta.tsv
-    if {![file exists $file]} {
-        error "no sign-off timing at $file"
-    }
-    set slacks {}
-    set in [open $file]
-    while {[gets $in line] >= 0} {
-        if {![string match slack\t* $line]} {
-            continue
-        }
-        set fields [split $line \t]
-        lassign $fields - side check - slack endpoint startpoint
-        switch $check {
-            setup - hold {
-                if {[string first / $startpoint] >= 0} {
-                    continue
-                }
-                set key [list $startpoint $check]
-            }
-            "output setup" - "output hold" {
-                set key [list $endpoint [lindex $check 1]]
-            }
-            default {
-                continue
-            }
-        }
-        set slack [expr {$slack * 1000.0}]
-        if {![dict exists $slacks $key] || $slack < [dict get $slacks $key]} {
-            dict set slacks $key $slack
-        }
-    }
-    close $in
-    return $slacks
-}
-
-# Worst slack of one port's paths in the top, with the path for its arcs
-proc port_path {port check corner} {
-    set side [expr {$check eq "setup" ? "max" : "min"}]
-    set direction [get_property [get_ports $port] direction]
-    set through [expr {$direction eq "input" ? "-from" : "-to"}]
-    set paths [find_timing_paths $through [get_ports $port] -path_delay $side -corner $corner -group_path_count 1]
-    if {[llength $paths] == 0} {
-        return {}
-    }
-    set path [lindex $paths 0]
-    return [lmap time [list [$path slack] [$path data_arrival_time] [$path data_required_time]] {sta::time_sta_ui $time}]
-}
-
-set interfaces {
-    tiler {tiler_pop_valid tiler_page_ready tiler_link_valid tiler_link_data tiler_pop_ready tiler_page_valid tiler_page_id tiler_link_ready}
-    raster {raster_retire_valid raster_retire_data raster_dispatch_credit raster_retire_ready raster_dispatch_valid raster_dispatch_data}
-    reg {reg_req reg_write reg_addr reg_wdata reg_ack reg_error reg_rdata}
-    fe {fe_partial_valid fe_partial_slot fe_partial_count fe_partial_macrotiles fe_overflow_valid fe_overflow_slot}
-    scan {scan_in scan_out}
-    reset {rst_n cfg_rst_n}
-}
-
-# Time each corner as a top with a built tree does. Under ideal clocks the timer
-# takes the block's own tree out of the model's arcs.
-set samples {tiler_page_id[0] raster_dispatch_valid[0] reg_ack fe_partial_valid}
-set sample_arrivals {}
+# Clock latency that each late model carries, against the block's own figure at sign-off.
+# Port timing at the top is compared with the block's in the views comparison (make views-compare).
 foreach corner $corners {
-    puts "\nTiming at $corner with $views/${design}_func.sdc"
-    set ::pmm_corner $corner
-    set ::clock_tree_built 1
-    read_sdc $views/${design}_func.sdc
-
-    # Clock latency that the model carries, against the block's own figure at sign-off
-    set in [open $views/${design}_$corner.lib]
-    set text [read $in]
-    close $in
-    regexp {budget reference clock arrival \(ps\), early and late: ([^"]*)"} $text -> model_references
-    set references {}
-    set in [open $signoff_timing/[string toupper $corner]/sta.tsv]
-    while {[gets $in line] >= 0} {
-        if {[string match reference\t* $line]} {
-            lassign [split $line \t] - clock pin seconds
-            dict set references $clock [expr {$seconds * 1000.0}]
+    foreach mode $modes {
+        set in [open $views/${design}_${corner}_${mode}_late.lib]
+        set text [read $in]
+        close $in
+        if {![regexp {budget reference clock arrival \(ps\), early and late: ([^"]*)"} $text -> model_references]} {
+            error "${design}_${corner}_${mode}_late.lib gives no budget reference"
         }
-    }
-    close $in
-    foreach clock {clk cfg_clk} {
-        set start [string first "pin(\"$clock\") \{" $text]
-        set block [string range $text $start [expr {[string first "\n    pin(" $text [expr {$start + 1}]] - 1}]]
-        set tree {}
-        foreach kind {min max} {
-            set pattern [format {timing_type : %s_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"} $kind]
-            if {![regexp $pattern $block -> value]} {
-                set value none
-            }
-            lappend tree $value
-        }
-        lassign $tree early late
-        set status [expr {$late ne "none" && $late <= $insertion_limit_ps ? "within" : "OVER"}]
-        lassign [dict get $model_references $clock] reference_early reference_late
-        puts [format "  %-8s tree %.1f to %.1f ps without derates (%s the %d ps limit); budget reference %.1f to %.1f ps, midpoint %.1f; sign-off's midpoint %.1f ps" \
-            $clock $early $late $status $insertion_limit_ps $reference_early $reference_late \
-            [expr {($reference_early + $reference_late) / 2}] [dict get $references $clock]]
-    }
-
-    # Port slacks by interface, the model in the top against sign-off's block
-    set signoff [signoff_slacks $corner]
-    puts "  Slack (ps) by interface: worst in the top, worst at sign-off, and the top's slack at sign-off's worst port"
-    puts [format "  %-7s %-6s %-6s %8s %-26s %8s %-26s %8s %8s" interface ports check top port signoff port "top there" difference]
-    dict for {interface buses} $interfaces {
-        foreach direction {input output} {
-            set ports {}
-            foreach port [get_ports *] {
-                regexp {^[^\[]+} [get_full_name $port] bus
-                if {$bus in $buses && [get_property $port direction] eq $direction} {
-                    lappend ports [get_full_name $port]
-                }
-            }
-            if {[llength $ports] == 0} {
-                continue
-            }
-            foreach check {setup hold} {
-                set top {}
-                set worst {}
-                set worst_signoff {}
-                foreach port $ports {
-                    set path [port_path $port $check $corner]
-                    if {$path eq ""} {
-                        continue
-                    }
-                    set slack [lindex $path 0]
-                    dict set top $port $slack
-                    if {$worst eq "" || $slack < [lindex $worst 1]} {
-                        set worst [list $port $slack]
-                    }
-                    set key [list $port $check]
-                    if {[dict exists $signoff $key] && ($worst_signoff eq "" || [dict get $signoff $key] < [lindex $worst_signoff 1])} {
-                        set worst_signoff [list $port [dict get $signoff $key]]
-                    }
-                }
-                if {$worst eq ""} {
-                    puts [format "  %-7s %-6s %-6s %8s" $interface $direction $check "unconstrained"]
-                    continue
-                }
-                if {$worst_signoff eq ""} {
-                    puts [format "  %-7s %-6s %-6s %8.1f %-26s %8s" $interface $direction $check [lindex $worst 1] [lindex $worst 0] "none"]
-                    continue
-                }
-                lassign $worst_signoff signoff_port signoff_slack
-                set there [dict get $top $signoff_port]
-                puts [format "  %-7s %-6s %-6s %8.1f %-26s %8.1f %-26s %8.1f %+8.1f" $interface $direction $check \
-                    [lindex $worst 1] [lindex $worst 0] $signoff_slack $signoff_port $there [expr {$there - $signoff_slack}]]
+        set references {}
+        set in [open $signoff_timing/$mode/[string toupper $corner]/sta.tsv]
+        while {[gets $in line] >= 0} {
+            if {[string match reference\t* $line]} {
+                lassign [split $line \t] - clock pin seconds
+                dict set references $clock [expr {$seconds * 1000.0}]
             }
         }
+        close $in
+        puts "\nClock latency at $corner in $mode"
+        foreach clock {clk cfg_clk} {
+            set start [string first "pin(\"$clock\") \{" $text]
+            set block [string range $text $start [expr {[string first "\n    pin(" $text [expr {$start + 1}]] - 1}]]
+            set tree {}
+            foreach kind {min max} {
+                set pattern [format {timing_type : %s_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"} $kind]
+                if {![regexp $pattern $block -> value]} {
+                    error "${design}_${corner}_${mode}_late.lib gives no $kind clock tree path on $clock"
+                }
+                lappend tree $value
+            }
+            lassign $tree early late
+            set status [expr {$late <= $insertion_limit_ps ? "within" : "OVER"}]
+            lassign [dict get $model_references $clock] reference_early reference_late
+            puts [format "  %-8s tree %.1f to %.1f ps without derates (%s the %d ps limit); budget reference %.1f to %.1f ps, midpoint %.1f; sign-off's midpoint %.1f ps" \
+                $clock $early $late $status $insertion_limit_ps $reference_early $reference_late \
+                [expr {($reference_early + $reference_late) / 2}] [dict get $references $clock]]
+        }
     }
-
-    # Clock to output of a few ports at their budgeted loads
-    foreach port $samples {
-        set path [port_path $port setup $corner]
-        dict set sample_arrivals $port $corner [format %.1f [lindex $path 1]]
-    }
-}
-
-# Read the shift constraints once, for their clocks and budgets alone, since no model covers shift
-puts "\nReading $views/${design}_shift.sdc"
-set ::pmm_corner ss
-read_sdc $views/${design}_shift.sdc
-foreach clock [all_clocks] {
-    puts [format "  %-18s period %.1f ps" [get_name $clock] [get_property $clock period]]
-}
-
-puts "\nArrival at sample outputs in the top, late paths (ps)"
-dict for {port by_corner} $sample_arrivals {
-    puts [format "  %-26s %s" $port $by_corner]
 }
 puts "\nViews read"

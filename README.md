@@ -45,6 +45,17 @@ are byte for byte those of the signed-off build (SHA-256), and the GDS and
 SPEF files differ from them only in their dates, so the figures below hold
 for the release.
 
+**Release 1.0.1 changes the hand-off views and nothing in the layout.**
+Release 1.0's timing models read some ports better at a top than the
+block's own timing (up to 34.7 ps of output hold and 266.9 ps of reset
+setup at SS). Release 1.0.1 hands over a late and an early model for each
+corner and mode, fitted to the block's own port timing, so that a top
+reads every port 0.1 ps worse than the block, and `make views` fails if
+any port reads better by more than 1 ps (`runs/views.rst`). Every flow
+stage keeps release 1.0's inputs. The release run of 1.0.1 is recorded in
+`runs/release-1.0.1.rst`; until that record gives its verdict, release 1.0
+is the signed-off release.
+
 ## Targets and results
 
 Testbench figures are from commit 83ef62e (Verilator, twelve runs); the
@@ -120,10 +131,12 @@ flush, four-state reset simulation, outline and utilization, clock report
 per sink class, hold-buffer and SLVT shares, scan chains). Each own check
 is seen to fail on its bad input from `tests/cases/` (`make checks-bad`,
 last run at commit ea71b58 on the signed-off database: 13 bad inputs, each
-failed as it must). The hand-off
-views were built by `make views` from the fifth pass with the ECO stage
-and read back once as a top would read them (`runs/views.rst`). The
-release run (`runs/release-1.0.rst`) built commit ea71b58 from a clean
+failed as it must; the views' bad inputs added since were run on
+release 1.0's database and failed as they must, `runs/views.rst`). The
+hand-off models of 1.0.1, built by `make views` on release 1.0's final
+database, read no port better at a top than the block's own timing at any
+corner or mode, and the block's timing equals the sign-off run's
+(`runs/views.rst`). The release run of 1.0 (`runs/release-1.0.rst`) built commit ea71b58 from a clean
 checkout into an empty build folder, in three `make` steps in that folder
 since the whole run (about 8.5 hours) is longer than a working session,
 and ended in SIGNOFF PASS under `--release`, with the same databases and
@@ -143,10 +156,10 @@ Open:
   count or the allocator's page decay: the router keeps each batch of
   workers until the batch ends (`runs/route-memory.rst`). It fits the
   machine's 48 GiB with nothing else running, but not the 40 GB target.
-- The hand-off views' models read `reg_` output hold up to 23.6 ps better
-  than the block's own timing at SS (`runs/views.rst`). The false hold
-  miss on `scan_in[13]` that the fourth pass's models read is gone, since
-  the ECO stage's hold repair buffered that input.
+- The hand-off models bound the block's own timing at the budgets' port
+  drivers and loads, where the comparison checks them; a weaker driver, a
+  slower clock at the block's pins or another load was not compared, and
+  the setup and hold values stay scalars (`runs/views.rst`).
 - `make model` takes 130 s and about 255 s for its two models, close to the
   five-minute limit on a busy machine.
 
@@ -168,14 +181,15 @@ synthesis 19 min, floorplan 4.5, placement 14, clock tree 19, global route
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | The test command: specification, design, testbench, coverage and mutant checks by `signoff`, the flow through placement, the early sign-off of the placed database, the floorplan check on the placed database and on bad inputs, and the reference model's tests (about 25 minutes, mostly synthesis and placement) |
+| `bash .ci/run` | The test command: specification, design, testbench, coverage and mutant checks by `signoff`, the flow through placement, the early sign-off of the placed database, the floorplan check on the placed database and on bad inputs, the reference model's tests, and the tests of the models' fit and the views comparison on small cases (about 25 minutes, mostly synthesis and placement) |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final`, `gds` | Flow stages into `build/pmm/`, each redone when its inputs' content changes; the final stage fills the routed database |
 | `make eco` | The ECO stage, part of the default build: it repairs slew, setup and hold on parasitics extracted from the routed database and routes the changed nets and the scan enable nets again (about 1 h 40 min and 45.5 GB on this die); `make ECO=0 gds` finishes from the routed database without it |
-| `make signoff` | Every stage to the GDS, then `signoff run signoff/pmm.toml` beside the project's own checks and the hand-off views; exits non-zero if any of them fails |
+| `make signoff` | Every stage to the GDS, then `signoff run signoff/pmm.toml` beside the project's own checks and the hand-off views (two at a time, `VIEW_JOBS`), and last the block's port timing against the sign-off run's (`views-block-signoff`); exits non-zero if any of them fails |
 | `make signoff SIGNOFF_ARGS="--release -j 12"` | The release run: the same, with the release bars, under which nothing may be open and the figures are compared with `runs/signoff.csv` (`--record`, which writes that file, is a run of its own) |
 | `make scan-flush`, `reset-sim`, `reset-sim-final`, `check-outline`, `check-clock`, `check-cells` | The project's own checks, each on the final netlist or database |
-| `make checks-bad` | Each own check on its bad input from `tests/cases/`, where it must fail |
-| `make views` | The hand-off views in `build/pmm/views/` (LEF, Liberty at SS, FF and TT, netlist, SPEF, SDC, GDS) |
+| `make checks-bad` | Each own check on its bad input from `tests/cases/`, where it must fail, the views comparison on bad models and the block-timing check on a moved figure included (the latter needs the sign-off run's timing) |
+| `make views` | The hand-off views in `build/pmm/views/` (LEF, late and early Liberty models at SS, FF and TT for `func` and `shift`, netlist, SPEF, SDC, GDS), and the comparison of every port's slack at a top with the block's own (`build/pmm/views-check/compare.txt`), which fails on a port read more than 1 ps better |
+| `make views-block-signoff` | The block's port timing, from which the models are fitted, against the sign-off run's timing in `build/signoff/pmm/timing` |
 | `make image` | The picture of the final layout |
 | `make unit-size` | Cells and flip-flops by unit, synthesized with each unit kept, against the flat netlist |
 | `make early` | `signoff run --early` on the placed database |
