@@ -28,8 +28,9 @@ from a clean checkout into an empty build folder, it gave the same
 databases and views, and its sign-off run under the release bars, under
 which nothing may be open, ended in SIGNOFF PASS with the same figures
 (run record "Release 1.0"). Release 1.0.1 changes the hand-off views
-alone: its timing models bound the block's own timing at every port (run
-record "Release 1.0.1"). The figures of the passing runs are these:
+alone: its timing models bound the block's own timing at every port, and
+its release run, commit cebde1a, ended in SIGNOFF PASS with the same
+figures (run record "Release 1.0.1"). The figures of the passing runs are these:
 
 - Setup is met with +5.2 ps at SS in ``func``, and hold with +4.6 ps at
   FF. Shift mode meets both.

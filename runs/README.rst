@@ -157,5 +157,15 @@ clock tree the clocks are ideal, so hold figures there are not final.
      - 0
      - 0 router markers; DRC and routing check pass
      - 31,386
+   * - `Release 1.0.1 <release-1.0.1.rst>`_, commit cebde1a in release
+       1.0's build folder
+     - Views only: bounding models and their comparison; whole sign-off
+       run with the release bars: SIGNOFF PASS
+     - +5.2 at sign-off
+     - 0 at sign-off
+     - +4.6 at FF at sign-off
+     - 0
+     - 0 router markers; DRC and routing check pass
+     - 31,386
 
 Cell area includes the 12,229 um2 of macros.

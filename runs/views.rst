@@ -14,20 +14,21 @@ are those of release 1.0.
 Which run the figures come from
 -------------------------------
 
-The figures below come from one run of the views and the comparison with
-the scripts of the release commit of 1.0.1, before that commit was made,
-in a build folder of its own, on release 1.0's final database
-(``/var/cache`` build of release 1.0, byte for byte the signed-off
-database) and its extracted parasitics:
-``make -f flow/views.mk -j 4 views-compare view-models VIEW_THREADS=3``
-with the database named by ``VIEW_DB``, 10:51 to 11:26 on 2026-12-26. The
-block's timing was then compared with the timing of release 1.0's sign-off
-run (``make views-block-signoff``), the bad inputs were run
-(``make views-compare-bad views-block-signoff-bad``), and
-``scripts/read_views.tcl`` read the views. The release run of 1.0.1
-builds the views again in its own build folder; its record (`Release
-1.0.1 <release-1.0.1.rst>`_) says whether its files and figures are
-these.
+The views, their comparison and the figures below are those of the
+release run of 1.0.1 (`Release 1.0.1 <release-1.0.1.rst>`_, commit
+cebde1a, 2026-12-26), which built them from release 1.0's final database
+in ``make signoff`` (12:32 to 13:38). The first run of the same scripts,
+before commit cebde1a was made, in a build folder of its own on the same
+database (``make -f flow/views.mk -j 4 views-compare view-models
+VIEW_THREADS=3`` with ``VIEW_DB`` naming the database, 10:51 to 11:26),
+gave byte for byte the same twelve models, constraint files, port timing
+tables, moves and comparison report (``cmp`` on every file). The bad inputs (``make views-compare-bad
+views-block-signoff-bad``), the block's timing against release 1.0's
+sign-off run (``make views-block-signoff``) and the reading by
+``scripts/read_views.tcl`` were run on that first run's views, and the
+release run's sign-off run then checked the block's timing against its own
+timing (below). The summary of the comparison's report is kept in
+``runs/views-compare-1.0.1.txt``.
 
 How the models are built
 ------------------------
@@ -225,8 +226,8 @@ the top and in the block (ps):
      - 1202.8 / 1202.9 (``rst_n``)
 
 The whole table, for both modes, is the summary at the head of the
-comparison's report (``build/pmm/views-check/compare.txt``), whose excerpt
-is in the record of the release run.
+comparison's report (``build/pmm/views-check/compare.txt``), kept in
+``runs/views-compare-1.0.1.txt``.
 
 What the fit removed
 --------------------
@@ -377,7 +378,8 @@ Checks on bad inputs
 --------------------
 
 ``make views-compare-bad views-block-signoff-bad`` failed on each bad
-input, on the figure that the input spoils:
+input, on the figure that the input spoils, on the first run's views and
+again on the release run's:
 
 - the raw models at every corner and mode (as release 1.0's scripts wrote
   the models): 9,701 failures, among them ``FAIL ss_func reg_rdata[22]
@@ -401,7 +403,9 @@ passing and bad.
 The block's timing against sign-off's
 -------------------------------------
 
-``make views-block-signoff`` against release 1.0's sign-off run: every
+``make views-block-signoff`` against release 1.0's sign-off run, and
+again in the release run of 1.0.1 against its own sign-off run, with the
+same lines in both: every
 output's setup and hold slack equals sign-off's in all six corners and
 modes (986 each), and so does each input's worst path where sign-off lists
 a path from that port to the same endpoint (596 to 616 ports by case),

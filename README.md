@@ -52,9 +52,16 @@ setup at SS). Release 1.0.1 hands over a late and an early model for each
 corner and mode, fitted to the block's own port timing, so that a top
 reads every port 0.1 ps worse than the block, and `make views` fails if
 any port reads better by more than 1 ps (`runs/views.rst`). Every flow
-stage keeps release 1.0's inputs. The release run of 1.0.1 is recorded in
-`runs/release-1.0.1.rst`; until that record gives its verdict, release 1.0
-is the signed-off release.
+stage keeps release 1.0's inputs. **Release 1.0.1 is commit cebde1a, the
+current release, and its release run ended in SIGNOFF PASS**: one `make
+signoff SIGNOFF_ARGS="--release -j 12"` from a clean checkout of cebde1a,
+in the build folder that release 1.0 filled (every stage kept by its
+hash, the old views moved out), on 2026-12-26 from 12:06 to 14:32, with
+29 checks passed, the same figures as release 1.0, every own check passed
+beside it, the views' comparison passed on all 888 timed ports at three
+corners and two modes, and the block's port timing equal to the sign-off
+run's (`runs/release-1.0.1.rst`). Release 1.0's record stays in
+`runs/release-1.0.rst`.
 
 ## Targets and results
 
@@ -62,8 +69,9 @@ Testbench figures are from commit 83ef62e (Verilator, twelve runs); the
 sign-off runs of the fifth pass with the ECO stage repeated them on commits
 a8ae531 and ea71b58, whose RTL is that of 8be1e9e. Figures marked fifth pass
 with ECO are from the run at ea71b58 (SIGNOFF PASS) and from the project's
-own checks beside it; the run at a8ae531 and the release run of
-ea71b58 gave the same figures on the same database.
+own checks beside it; the run at a8ae531 and the release runs of
+ea71b58 (1.0) and cebde1a (1.0.1) gave the same figures on the same
+database.
 Timing is at SS with the locked uncertainties and 5% derates.
 Figures from the fakeram views, which are typical only, are estimates.
 
