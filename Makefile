@@ -97,10 +97,16 @@ $(B)/5_route.hash: $(B)/5_1_grt.odb $(SETUP) flow/route.tcl FORCE
 $(B)/5_route.odb: $(B)/5_route.hash | $(JEMALLOC)
 	$(ROUTER) flow/route.tcl 2>&1 | tee $(LOGS)/5_route.log
 
-# Parasitics of the routed database, and repair on them
-$(B)/5_route.spef: $(B)/5_route.odb flow/views_spef.tcl
-	VIEW_DB=$< VIEW_FILE=$@.tmp $(OPENROAD) flow/views_spef.tcl 2>&1 | tee $(LOGS)/5_extract.log
-	mv $@.tmp $@
+# Parasitics of the routed database, and repair on them. The extraction is redone when the
+# database or its script changes in content. A new file that differs from the old one only in
+# its date line is dropped, so that the repair's hash, which covers the parasitics, holds.
+$(B)/5_extract.hash: $(B)/5_route.odb flow/views_spef.tcl FORCE
+	$(stage_hash)
+$(B)/5_route.spef: $(B)/5_extract.hash
+	VIEW_DB=$(B)/5_route.odb VIEW_FILE=$@.tmp $(OPENROAD) flow/views_spef.tcl 2>&1 | tee $(LOGS)/5_extract.log
+	if [ -f $@ ] && cmp -s <(grep -v '^\*DATE ' $@) <(grep -v '^\*DATE ' $@.tmp); then \
+	    echo "$@ is unchanged apart from its date: kept"; rm $@.tmp; touch $@; \
+	else mv $@.tmp $@; fi
 # The repair runs with the C library's allocator, since with jemalloc it stopped on
 # a signal in dbBlock::designIsRouted after repair_design on the third pass
 $(B)/5_eco.hash: $(B)/5_route.odb $(B)/5_route.spef $(SETUP) flow/checks.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_route.sh \
@@ -187,7 +193,10 @@ power-sources: $(B)/6_final.odb
 
 # Every result from a clean checkout, then the whole sign-off run beside the project's own checks and the hand-off
 # views, and last the block's port timing, from which the models are fitted, against the sign-off run's
-VIEW_JOBS ?= 2
+# The sub-makes are called through SUBMAKE, not the MAKE variable, so that a dry run (make -n)
+# lists the commands and starts no check
+VIEW_JOBS ?= 3
+SUBMAKE := $(MAKE)
 signoff: $(B)/6_final.gds
 	@mkdir -p $(B)/reports
 	$(OPENROAD) -python scripts/power_sources.py $(B)/6_final.odb $(B)/reports/pmm.power.toml
@@ -198,11 +207,11 @@ signoff: $(B)/6_final.gds
 	for check in $(OWN_CHECKS) views; do \
 	    echo "== $$check"; \
 	    jobs=1; [ $$check != views ] || jobs=$(VIEW_JOBS); \
-	    if $(MAKE) --no-print-directory -j $$jobs $$check; then echo "== $$check: pass"; else echo "== $$check: FAIL"; status=1; fi; \
+	    if $(SUBMAKE) --no-print-directory -j $$jobs $$check; then echo "== $$check: pass"; else echo "== $$check: FAIL"; status=1; fi; \
 	done; \
 	wait $$run || status=1; \
 	tail -n 60 $(B)/reports/signoff_run.log; \
 	echo "== views-block-signoff"; \
-	if $(MAKE) --no-print-directory views-block-signoff; then echo "== views-block-signoff: pass"; \
+	if $(SUBMAKE) --no-print-directory views-block-signoff; then echo "== views-block-signoff: pass"; \
 	else echo "== views-block-signoff: FAIL"; status=1; fi; \
 	exit $$status

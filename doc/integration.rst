@@ -30,7 +30,9 @@ which nothing may be open, ended in SIGNOFF PASS with the same figures
 (run record "Release 1.0"). Release 1.0.1 changes the hand-off views
 alone: its timing models bound the block's own timing at every port, and
 its release run, commit cebde1a, ended in SIGNOFF PASS with the same
-figures (run record "Release 1.0.1"). The figures of the passing runs are these:
+figures (run record "Release 1.0.1"). Release 1.0.2 makes the models bound
+the block over the range of drivers, loads and derates that a parent can
+present (run record "Release 1.0.2"). The figures of the passing runs are these:
 
 - Setup is met with +5.2 ps at SS in ``func``, and hold with +4.6 ps at
   FF. Shift mode meets both.
@@ -48,9 +50,9 @@ Hand-off views
 
 ``make views`` writes the views into ``build/pmm/views/`` from the final
 database. Each timing session holds one corner and one mode alone. The
-views of release 1.0.1, their reading at the top and its comparison with
+views of release 1.0.2, their reading at the top and its comparison with
 the block's own timing are recorded in the run record "Hand-off views of
-release 1.0.1, read back at the top". Their 890 signal ports agree in name and direction between the
+release 1.0.2, read back at the top". Their 890 signal ports agree in name and direction between the
 netlist, the abstract and the twelve models, and all of them carry ``VDD``
 and ``VSS`` as supply pins.
 
@@ -72,14 +74,15 @@ and ``VSS`` as supply pins.
      - Floorplan and routing of the top
    * - ``pmm_C_M_late.lib`` for each corner C (``ss``, ``ff``, ``tt``) and
        mode M (``func``, ``shift``)
-     - Late timing model: the setup and hold values of every input and
-       the clock-to-output arcs of the latest paths, with the block's
-       clock tree in every arc
+     - Late timing model: the setup and hold tables of every input and
+       the clock-to-output tables of the latest paths, over the
+       transitions at the pins and the load, with the block's clock tree
+       in every arc
      - Late paths and setup checks at the top: ``read_liberty -corner C
        -max``
    * - ``pmm_C_M_early.lib``
-     - Early timing model: the same setup and hold values, and the
-       clock-to-output arcs of the earliest paths
+     - Early timing model: the same setup and hold tables, and the
+       clock-to-output tables of the earliest paths
      - Early paths and hold checks at the top: ``read_liberty -corner C
        -min``
    * - ``pmm.v``
@@ -124,13 +127,17 @@ Using the timing models
 Read both models of a corner into that corner, the late one for late
 paths and setup and the early one for early paths and hold, with the
 constraints of the same mode, and propagate your clocks through the
-block's ``clk`` and ``cfg_clk`` pins. For functional timing at SS::
+block's ``clk`` and ``cfg_clk`` pins. Set a derate of 1.0 on the block's
+instance, since the models carry the block's own 5% derates. For
+functional timing at SS, with the block as instance ``u_pmm``::
 
     read_liberty -corner ss -max pmm_ss_func_late.lib
     read_liberty -corner ss -min pmm_ss_func_early.lib
     set ::pmm_corner ss
     set ::clock_tree_built 1
     read_sdc pmm_func.sdc
+    set_timing_derate -cell_delay -early 1.0 [get_cells u_pmm]
+    set_timing_derate -cell_delay -late 1.0 [get_cells u_pmm]
 
 For scan shift, read ``pmm_C_shift_late.lib``, ``pmm_C_shift_early.lib``
 and ``pmm_shift.sdc`` the same way. The functional models do not stand for
@@ -140,43 +147,58 @@ clocks the timer takes the block's own tree out of the models' arcs, and
 port slack then reads off by about the tree's delay (given under Clocks
 below).
 
-The models bound the block. Read this way, with the drivers, loads,
-derates and budgets of ``pmm_func.sdc`` or ``pmm_shift.sdc``, every port
-reads 0.1 ps less setup and hold slack at the top than in the block's own
-timing at the same corner and mode, for each edge of its signal, the
-reset pins included. ``make views`` checks this on every port at every
-corner and mode and fails if a port reads better by more than 1 ps. The
-reading of release 1.0.1 and the worst port of each interface are in the
-run record "Hand-off views of release 1.0.1, read back at the top".
+The models bound the block over the range that the specification gives
+under "Timing model range": a transition of 2 to 320 ps at every data pin
+and of 2 to 100 ps at ``clk`` and ``cfg_clk``, 0 to 40 fF on every
+output, and a derate on the block's instance of 0.95 to 1.0 early and 1.0
+to 1.05 late. Keep every pin within it; ``report_checks -fields {slew
+cap}`` on the paths into and out of the block shows the transition at each
+pin and the load on each output. Within the range, at SS, FF and TT in
+both modes, every port reads no more setup or hold slack at the top than
+in the block's own timing at the same transitions and loads, for each
+edge of its signal, the reset pins included. ``make views`` checks this at
+the budget context (the constraints' own drivers and loads) and at six
+contexts from which no model value was built, each with a derate of 1.0
+and with the 5% of the constraints on the instance, and fails if a port
+reads better by more than 1 ps. The reading is in the run record "Hand-off
+views of release 1.0.2, read back at the top".
 
-Each model starts from ``write_timing_model`` on the final database,
-without port drivers. Read at the top, such a model gave some ports more
-slack than the block has, by up to 34.7 ps of hold on the ``raster_``
-outputs and 266.9 ps of setup on ``rst_n`` at SS, and others less, by up
-to 80.9 ps of setup on the ``raster_`` outputs. Each input's setup and
-hold values and each output's clock-to-output table are therefore moved,
-edge by edge, by what the top read better or worse than the block, so
-that the top reads the block's own slack less 0.1 ps. The early model's
-tables are moved by the hold difference and the late model's by the setup
-difference, each divided by the top's early or late derate, which reaches
-these arcs. The block's own timing is the project's timing of the final
-database under the mode's constraints with their port drivers and loads;
-after each sign-off run the project compares it with the sign-off run's,
-which it matched within 0.1 ps on every output and on every input whose
-worst path the sign-off run lists.
+Each input's setup and hold values are tables over the transition at the
+pin and at its clock pin, and each output's clock-to-output delays are
+tables over the transition at the clock pin and the load. The tables' points
+are the block's own timing at a grid of contexts: nine data transitions
+from 0 to 360 ps, three clock transitions (0, 50 and 130 ps) and seven
+loads from 0 to 56 fF. Between the points the timer interpolates, which
+read at most 0.45 ps better than the block at the held-out contexts of
+the views' first run. Each arc's
+table is then moved as a whole by what the top still read better at the
+budget context, where the constraints' ``BUFx4_ASAP7_75t_R`` drives
+``clk`` and delays the clock at the pin by about 10 ps at SS. The block's
+budgets count from its own registers and do not see that delay, while the
+top's virtual clocks do, so the top read input setup and output hold that
+much better there. The move leaves that much pessimism at every other
+context: up to 14.2 ps of input setup and 10.6 ps of output hold at SS.
+
+The 5% derates of ``pmm_func.sdc`` and ``pmm_shift.sdc`` reach the
+block's clock-to-output delays if you leave them on the instance. That
+costs up to 35.1 ps of output setup and 33.2 ps of output hold at SS on
+the ``raster_`` outputs, whose clock-to-output delays reach 700 ps, on top
+of the block's own derates, and nothing on the inputs, whose setup and
+hold values take no derate.
 
 Keep these limits of the models in mind:
 
-- The bound holds at the budgets' drivers and loads: a
-  ``BUFx4_ASAP7_75t_R`` on every input, ``clk`` and ``cfg_clk`` included,
-  and 5, 20 and 10 fF on the outputs. The setup and hold values are
-  scalars, so they do not follow the slew of a weaker driver, and the
-  clock-to-output tables follow the load with the slope of the latest
-  path. A port driven by a weaker cell, or a clock pin with a slower
-  slew than a ``BUFx4_ASAP7_75t_R`` gives it, was not compared.
-- The clock-to-output arcs count on the 5% early and late derates of the
-  constraints for the top on the block's instance. Keep them; a derate
-  closer to 1 lets the top read the outputs better than the block.
+- Each context puts one transition on every data pin and one on both
+  clocks. The timer takes the slowest transition where paths from two
+  pins meet, so a pin read next to slower ones can read a little worse
+  in the block than its table gives. Mixed transitions were not compared.
+- The clock's arrival at the block's pin is the origin of the budgets in
+  the constraints for the top. A parent whose clock reaches the pin later
+  than its own registers' clock must add that delay to the virtual
+  clocks' latency.
+- The output transition tables and the clock tree arcs
+  (``min_clock_tree_path``, ``max_clock_tree_path``) are
+  ``write_timing_model``'s own, over load alone and as scalars.
 - Arcs through macros, and the macros' clock arrivals, rest on typical
   fakeram views derated by 10%, so they are estimates.
 - The abstract carries no antenna figures, since the kit has no antenna

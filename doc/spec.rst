@@ -398,6 +398,43 @@ are cleared from the synchronizer stage one cycle ahead of the logic, so no
 port accepts a transfer at the edge where the logic behind it enters reset.
 Every clock gate is enabled while its domain is in reset.
 
+Timing model range
+------------------
+
+The block's timing models hold over the context below, at SS, FF and TT
+and in both modes. A parent that keeps every pin within it reads no port
+of the block better than the block's own timing does.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Range
+     - Reason
+   * - Transition at every input but ``clk`` and ``cfg_clk``
+     - 2 ps to 320 ps
+     - The fastest output transition in any table of the kit's Liberty is
+       4.9 ps at SS, 3.1 ps at FF and 3.8 ps at TT, and 320 ps is the slew
+       limit.
+   * - Transition at ``clk`` and ``cfg_clk``
+     - 2 ps to 100 ps
+     - The parent must deliver both clocks within 100 ps at every corner.
+       Its tree is held to the 60 ps clock-pin limit at TT that the
+       block's own tree meets, and the kit's clock buffers turn that into
+       about 82 ps at SS (the SLVT ``BUFx16f`` switches 1.33 to 1.37
+       times slower there).
+   * - Load on every output
+     - 0 fF to 40 fF
+     - Twice the largest budget load (20 fF on the ``raster_`` outputs)
+   * - Derate on the block's instance
+     - early 0.95 to 1.0, late 1.0 to 1.05
+     - The models carry the block's own 5% derates, so a parent sets
+       1.0. The constraints for the top keep 5% on every cell, which then
+       reaches the block's clock-to-output delays as pessimism.
+
+The transitions are those at the block's pins, with the clock's arrival
+at the pin as the origin of the budgets of the constraints for the top.
+
 Power
 -----
 

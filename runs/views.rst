@@ -1,34 +1,89 @@
-Hand-off views of release 1.0.1, read back at the top
+Hand-off views of release 1.0.2, read back at the top
 =====================================================
 
-Release 1.0 handed over one timing model per corner, written by
-``write_timing_model`` from the final database. Read at a top, those
-models gave some ports more slack than the block's own timing (record of
-release 1.0's views, commit f45de62 of this file). Release 1.0.1 replaces
-them with a late and an early model per corner and mode, fitted to the
-block's own port timing, and adds a comparison that fails when any port
-reads better at the top than in the block. The layout, the abstract, the
-netlist, the parasitics, the GDS and the two constraint files for the top
-are those of release 1.0.
+Release 1.0.1 handed over a late and an early timing model per corner and
+mode, fitted to the block's own port timing at one context: the
+constraints' ``BUFx4_ASAP7_75t_R`` on every input, their budget loads and
+the 5% derates of the constraints for the top on the block's instance.
+Its setup and hold values were scalars, its clock-to-output tables kept
+the latest path's slope against load, and they were divided by the top's
+derates, so a parent with other drivers, loads or derates could read the
+block better than it is (record of release 1.0.1's views, commit a46611e
+of this file). Release 1.0.2 replaces them with models that bound the
+block over the range that the specification gives under "Timing model
+range", and compares the top with the block at contexts from which no
+model value was built. The layout, the abstract, the netlist, the
+parasitics, the GDS and the two constraint files for the top are those of
+release 1.0.
 
 Which run the figures come from
 -------------------------------
 
-The views, their comparison and the figures below are those of the
-release run of 1.0.1 (`Release 1.0.1 <release-1.0.1.rst>`_, commit
-cebde1a, 2026-12-26), which built them from release 1.0's final database
-in ``make signoff`` (12:32 to 13:38). The first run of the same scripts,
-before commit cebde1a was made, in a build folder of its own on the same
-database (``make -f flow/views.mk -j 4 views-compare view-models
-VIEW_THREADS=3`` with ``VIEW_DB`` naming the database, 10:51 to 11:26),
-gave byte for byte the same twelve models, constraint files, port timing
-tables, moves and comparison report (``cmp`` on every file). The bad inputs (``make views-compare-bad
-views-block-signoff-bad``), the block's timing against release 1.0's
-sign-off run (``make views-block-signoff``) and the reading by
-``scripts/read_views.tcl`` were run on that first run's views, and the
-release run's sign-off run then checked the block's timing against its own
-timing (below). The summary of the comparison's report is kept in
-``runs/views-compare-1.0.1.txt``.
+The figures below come from the first run of these scripts on release
+1.0's final database, in a build folder of its own (``make -f
+flow/views.mk -j 6 VIEW_THREADS=2 views-compare view-models`` with
+``BUILD_DIR`` naming it, 16:38 to 17:23 on 2026-12-26). That run read the
+parasitics again in full after each change of load, not reduced as the
+committed scripts do (below), and its SS shift session was stopped by the
+kernel for want of memory after 28 of its 33 contexts, since each full
+read kept another 0.65 GB and six sessions ran at once. Its figures
+therefore cover five of the six corners and modes: SS ``func``, FF and TT
+in both modes. The release run of 1.0.2 builds every view again with the
+committed scripts, and its reading of all six is recorded in the run
+record "Release 1.0.2".
+
+The contexts
+------------
+
+A context is a transition at every data pin, a transition at ``clk`` and
+``cfg_clk``, a load on every output and a derate on the block's instance.
+``flow/views_contexts.tsv`` lists them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Use
+     - Data transition (ps)
+     - Clock transition (ps)
+     - Load (fF)
+   * - Budget context
+     - the constraints' ``BUFx4_ASAP7_75t_R``
+     - the same
+     - 5, 20 or 10 by interface, as in the constraints
+   * - Fit grid (27 contexts)
+     - 0, 20, 40, 80, 120, 180, 240, 300, 360
+     - 0, 50, 130
+     - 0, 8, 16, 24, 32, 44, 56 (the grid's loads taken in turn)
+   * - ``fast``
+     - 2
+     - 2
+     - 0
+   * - ``slow``
+     - 320
+     - 100
+     - 40
+   * - ``inner``
+     - 90
+     - 30
+     - 15
+   * - ``middle``
+     - 60
+     - 90
+     - 40
+   * - ``fast_data``
+     - 2
+     - 100
+     - 40
+   * - ``slow_data``
+     - 320
+     - 2
+     - 0
+
+The six held-out contexts lie off every point of both kinds of table: the
+two ends of the range, its two mixed corners, one point inside, and one
+near the middle of the grid cells where the block's timing bends most
+(below). ``flow/views_fit.py`` refuses a held-out context that lies on a
+table point.
 
 How the models are built
 ------------------------
@@ -38,46 +93,74 @@ sessions that each hold that corner and mode alone:
 
 1. **Raw model.** ``flow/views_lib.tcl`` writes the model with
    ``write_timing_model`` from the mode's constraints without port
-   drivers (``constraints/views.sdc``), as release 1.0's scripts did, and
-   adds the block's derates to the setup and hold values. The functional
-   raw models equal release 1.0's models apart from the library name.
-2. **The block's own port timing.** ``flow/views_ports.tcl`` times the
-   final database under the mode's constraints as sign-off reads them
-   (port drivers and loads, propagated clocks, on-chip variation,
-   recovery, removal and gated-clock checks) and writes each port's worst
-   setup and hold slack for each edge of its signal, with the path's clock
-   and far pin.
-3. **The raw model at the top.** ``flow/views_top.tcl`` builds a top that
-   holds the block alone, reads the model, the kit's port driver and the
-   mode's constraints for the top (``pmm_func.sdc`` or ``pmm_shift.sdc``,
-   written by ``flow/views_sdc.tcl``), and writes the same table.
-4. **Fit.** ``flow/views_fit.py`` moves each input's setup and hold value
-   and each output's clock-to-output table, edge by edge, by what the top
-   read better or worse than the block, plus a margin of 0.1 ps. The late
-   model's tables move by the setup difference over the top's late derate
-   (1.05), the early model's by the hold difference over the early derate
-   (0.95), since the top derates these arcs; the setup and hold values are
-   the same in both models. Every timed row was fitted, and the script
-   fails on a row that only one side times.
-5. **Comparison.** ``flow/views_top.tcl`` reads the fitted models, the
-   late one with ``read_liberty -max`` and the early one with ``-min``,
-   and ``scripts/compare_views.py`` compares every port, check and edge
-   with the block's own timing at each corner and mode. It fails on a row
-   that reads more than 1 ps better at the top, on a row or port that one
-   side lacks, and on a corner or mode that it can't read.
+   drivers, as release 1.0.1 did, and adds the block's derates to the
+   setup and hold values.
+2. **The block's own port timing.** ``flow/views_ports.tcl`` loads the
+   final database and its parasitics once, times it under the mode's
+   constraints as sign-off reads them and writes each port's worst setup
+   and hold slack for each edge of its signal by path search (the budget
+   context, ``block_C_M.tsv``). It then takes the driving cells off the
+   inputs, and for each context sets the transitions and the load and
+   writes each port's own slack (``block_contexts_C_M.tsv``).
+3. **Base model.** ``flow/views_fit.py base`` turns the raw model's setup
+   and hold values into tables over the data transition (index 1) and
+   the clock transition (index 2), and its clock-to-output delays into
+   tables over the clock transition and the load, the load axis offset by
+   the output pin's own capacitance, which the top counts into the net.
+4. **Fit.** ``flow/views_top.tcl`` builds a top that holds the block
+   alone, reads the model with a derate of 1.0 on the block's instance
+   and the mode's constraints for the top, and writes the same table at
+   every fit context and at the budget context. ``flow/views_fit.py fit``
+   moves each table point by what the top read better or worse than the
+   block at that point's context, plus a margin of 0.1 ps: setup and hold
+   values and late delays up, early delays down. A second reading and fit
+   take each point to the block again (its moves were all below 0.005 ps,
+   since the top reads a context exactly at its table points), and then
+   move each arc's whole table by what the top still read better than the
+   block at the budget context.
+5. **Comparison.** ``flow/views_top.tcl`` reads the hand-off models at the
+   budget context and the six held-out contexts, each with a derate of 1.0
+   on the instance and with the constraints' 0.95 and 1.05, and
+   ``scripts/compare_views.py`` compares every port, check and edge with
+   the block's own timing at the same context. It fails on a row that
+   reads more than 1 ps better at the top, on a row or port that one side
+   lacks, on a context or derate that was not read, and on a corner or
+   mode that it can't read.
 
 Every timing session of the views reads the kit's sequential libraries
-with the open-gate condition ``(ENA) + (!ENA * SE)`` taken off the CLK to
-GCLK arcs of the ICG cells (``flow/views_liberty.py``, into the build
-folder). With the condition, OpenSTA passes no rising edge through a clock
-gate whose SE is held at 1, so in shift mode the registers behind the
-gates went untimed: the first run of these scripts, without this step,
-picked ``retire_data[165]`` as the shift-mode budget reference where
-sign-off picks ``g_bank[0].bank.s1_link[27]``, and its shift-mode port
-timing differed from sign-off's by up to 1.08 ps. With it, both modes
-pick the same reference as sign-off and agree with it (below). The
-functional raw models and port timing are byte for byte those of the first
-run.
+with the open-gate condition taken off the clock gates' CLK to GCLK arcs
+(``flow/views_liberty.py``), as in release 1.0.1.
+
+Timing the block at a context
+-----------------------------
+
+Three properties of the block's timing at a context were checked before
+the contexts were built on them:
+
+- **A port's own slack equals its worst path's.** The sessions read each
+  context's figures from the ports' own slack
+  (``get_property slack_max_rise`` and so on), which needs no path search;
+  a path search of all 888 ports takes about 8 minutes a context. At the
+  budget context every session compares the two for every timed row and
+  stops on a difference above 0.01 ps. In this run the largest was
+  0.003 ps. A row that the path search leaves untimed stays so.
+- **OpenSTA keeps a driving cell over ``set_input_transition``.** With the
+  constraints' ``BUFx4_ASAP7_75t_R`` in place, a transition set on a pin
+  changed nothing. The sessions therefore clear each input's driving cell
+  (``sta::set_drive_cell_cmd`` with no cell) before they set the
+  transition.
+- **A load set after timing is timed with the old one.** At SS in
+  ``func``, after a context of 100 ps, 20 ps and 30 fF, 2,052 of 3,552
+  rows differed from the same session after the parasitics were read
+  again, by up to 26 ps on the outputs. The sessions therefore read the
+  parasitics again after each change of load (contexts run in order of
+  load, nine reads a session). Read in full, each read kept another
+  0.65 GB; read with ``-reduce``, 0.15 GB. Either way, after one and
+  after two changes of load, the session gave the same slack on all 3,532
+  timed port rows, to the last digit, as a session of its own whose
+  constraints held that context from the start with sign-off's budget
+  references. Reading only the output nets' parasitics does not serve:
+  ``read_spef`` then drops every other net, and 1,972 rows moved.
 
 What a parent reads
 -------------------
@@ -101,384 +184,163 @@ What a parent reads
    * - Flat timing, simulation, equivalence
      - ``pmm.v`` with ``pmm_C.spef``
 
-The shift models cover every port in shift mode, the scan ports included,
-and the comparison holds there too. A functional model read with the
-shift constraints, or the other way round, was not compared.
+Set a derate of 1.0 on the block's instance (``set_timing_derate
+-cell_delay -early 1.0`` and ``-late 1.0``): the models carry the block's
+own derates. The constraints' 5% then stays on every other cell of the
+top.
 
 The comparison
 --------------
 
-``views comparison: pass``: 20,700 rows of port, check and edge on 888
-ports (every signal port but the two clocks) at three corners and two
-modes, tolerance 1.0 ps. Every timed row reads between 0.10 ps and
-0.10 ps worse at the top than in the block (the fit's margin), in every
-interface, corner and mode. The rows that neither side times are the same
-in every case: ``scan_en``, the reset pins' hold (and in shift mode their
-setup, since the mode holds them constant), the unread inputs
-``reg_wdata[13]`` to ``reg_wdata[31]`` and the constant outputs
-``fe_partial_macrotiles[5]``, ``[11]``, ``[17]`` and ``[23]``.
-
-The worst port of each interface in functional mode, setup and hold, at
-the top and in the block (ps):
+In the first run (five corners and modes, 17,252 timed rows each per
+context and derate), every row at every compared context read no better
+at the top than in the block by more than 0.45 ps:
 
 .. list-table::
    :header-rows: 1
 
-   * - Interface
-     - Check
-     - SS top / block
-     - FF top / block
-     - TT top / block
-   * - ``tiler_`` inputs
-     - hold
-     - 61.0 / 61.1 (``tiler_link_data[38]``)
-     - 8.7 / 8.8 (``tiler_pop_valid[1]``)
-     - 29.1 / 29.2 (``tiler_link_data[38]``)
-   * - ``tiler_`` inputs
-     - setup
-     - 166.0 / 166.1 (``tiler_pop_valid[1]``)
-     - 429.4 / 429.5 (``tiler_pop_valid[0]``)
-     - 337.2 / 337.3 (``tiler_pop_valid[1]``)
-   * - ``tiler_`` outputs
-     - hold
-     - 142.8 / 142.9 (``tiler_link_ready[0]``)
-     - 81.8 / 81.9 (``tiler_page_id[6]``)
-     - 104.7 / 104.8 (``tiler_link_ready[0]``)
-   * - ``tiler_`` outputs
-     - setup
-     - 401.6 / 401.7 (``tiler_page_valid[0]``)
-     - 547.5 / 547.6 (``tiler_page_valid[0]``)
-     - 496.0 / 496.1 (``tiler_page_valid[0]``)
-   * - ``raster_`` inputs
-     - hold
-     - 30.0 / 30.1 (``raster_retire_data[52]``)
-     - 5.3 / 5.4 (``raster_retire_data[19]``)
-     - 14.4 / 14.5 (``raster_retire_data[19]``)
-   * - ``raster_`` inputs
-     - setup
-     - 246.2 / 246.3 (``raster_retire_data[239]``)
-     - 380.4 / 380.5 (``raster_retire_data[250]``)
-     - 334.4 / 334.5 (``raster_retire_data[239]``)
-   * - ``raster_`` outputs
-     - hold
-     - 104.8 / 104.9 (``raster_dispatch_data[311]``)
-     - 49.9 / 50.0 (``raster_dispatch_data[311]``)
-     - 70.7 / 70.8 (``raster_dispatch_data[311]``)
-   * - ``raster_`` outputs
-     - setup
-     - 100.2 / 100.3 (``raster_retire_ready[7]``)
-     - 298.9 / 299.0 (``raster_retire_ready[7]``)
-     - 230.4 / 230.5 (``raster_retire_ready[7]``)
-   * - ``reg_`` inputs
-     - hold
-     - 35.5 / 35.6 (``reg_addr[3]``)
-     - 10.6 / 10.7 (``reg_addr[3]``)
-     - 22.5 / 22.6 (``reg_addr[3]``)
-   * - ``reg_`` inputs
-     - setup
-     - 9150.3 / 9150.4 (``reg_req``)
-     - 9271.8 / 9271.9 (``reg_req``)
-     - 9229.0 / 9229.1 (``reg_req``)
-   * - ``reg_`` outputs
-     - hold
-     - 100.0 / 100.1 (``reg_rdata[22]``)
-     - 48.5 / 48.6 (``reg_rdata[22]``)
-     - 67.0 / 67.1 (``reg_rdata[22]``)
-   * - ``reg_`` outputs
-     - setup
-     - 9246.6 / 9246.7 (``reg_ack``)
-     - 9325.1 / 9325.2 (``reg_ack``)
-     - 9296.7 / 9296.8 (``reg_ack``)
-   * - ``fe_`` outputs
-     - hold
-     - 98.9 / 99.0 (``fe_partial_macrotiles[9]``)
-     - 47.7 / 47.8 (``fe_partial_macrotiles[9]``)
-     - 66.8 / 66.9 (``fe_partial_macrotiles[9]``)
-   * - ``fe_`` outputs
-     - setup
-     - 312.0 / 312.1 (``fe_overflow_valid``)
-     - 478.8 / 478.9 (``fe_overflow_valid``)
-     - 418.2 / 418.3 (``fe_overflow_valid``)
-   * - ``scan_`` inputs
-     - hold
-     - 22.4 / 22.5 (``scan_in[11]``)
-     - 11.0 / 11.1 (``scan_in[11]``)
-     - 16.6 / 16.7 (``scan_in[11]``)
-   * - ``scan_`` inputs
-     - setup
-     - 691.9 / 692.0 (``scan_in[1]``)
-     - 773.2 / 773.3 (``scan_in[1]``)
-     - 741.7 / 741.8 (``scan_in[1]``)
-   * - ``scan_`` outputs
-     - hold
-     - 148.3 / 148.4 (``scan_out[14]``)
-     - 72.7 / 72.8 (``scan_out[14]``)
-     - 100.5 / 100.6 (``scan_out[14]``)
-   * - ``scan_`` outputs
-     - setup
-     - 554.3 / 554.4 (``scan_out[3]``)
-     - 709.3 / 709.4 (``scan_out[3]``)
-     - 651.6 / 651.7 (``scan_out[3]``)
-   * - Reset pins
-     - setup
-     - 1177.3 / 1177.4 (``rst_n``)
-     - 1216.3 / 1216.4 (``rst_n``)
-     - 1202.8 / 1202.9 (``rst_n``)
+   * - Context
+     - Derate on the instance
+     - Most the top reads better (ps, where)
+     - Most the top reads worse (ps, where)
+   * - budget
+     - 1.0
+     - -0.10 (FF ``func``, ``reg_addr[7]`` setup)
+     - -11.9 (SS ``func``, ``raster_dispatch_data[25]`` setup)
+   * - budget
+     - 0.95, 1.05
+     - -0.10 (the same)
+     - -44.8 (SS ``func``, ``raster_retire_ready[7]`` setup)
+   * - ``fast``
+     - 1.0
+     - +0.03 (FF ``func``, ``raster_retire_data[234]`` hold)
+     - -14.3 (SS ``func``, ``scan_in[9]`` setup)
+   * - ``slow``
+     - 1.0
+     - +0.45 (FF ``func``, ``raster_dispatch_data[129]`` setup)
+     - -14.4 (SS ``func``, ``raster_retire_data[226]`` setup)
+   * - ``inner``
+     - 1.0
+     - +0.17 (SS ``func``, ``raster_retire_data[60]`` hold)
+     - -14.2 (SS ``func``, ``raster_retire_data[26]`` setup)
+   * - ``middle``
+     - 1.0
+     - +0.45 (FF ``func``, ``raster_dispatch_data[129]`` setup)
+     - -14.3 (SS ``func``, ``raster_retire_data[5]`` setup)
+   * - ``fast_data``
+     - 1.0
+     - +0.45 (FF ``func``, ``raster_dispatch_data[129]`` setup)
+     - -14.2 (SS ``func``, ``scan_in[9]`` setup)
+   * - ``slow_data``
+     - 1.0
+     - +0.10 (SS ``func``, ``raster_retire_data[226]`` hold)
+     - -14.4 (SS ``func``, ``raster_retire_data[226]`` setup)
 
-The whole table, for both modes, is the summary at the head of the
-comparison's report (``build/pmm/views-check/compare.txt``), kept in
-``runs/views-compare-1.0.1.txt``.
+With the constraints' 0.95 and 1.05 on the instance the held-out contexts
+read at most +0.17 ps better and up to 43.4 ps worse. The comparison's
+report (``build/pmm/views-check/compare.txt``) gives every row and, per
+mode, interface, direction, check, corner, context and derate, the worst
+port at the top and the range of the difference.
 
-What the fit removed
---------------------
+A first grid of five data transitions (0 to 360 ps) and five loads (0 to
+48 fF), run the same way, failed: at the ``inner`` context (90 ps) the
+reset pins read 1.2 to 1.3 ps better at the top at SS in ``func``. The
+block's ``rst_n`` setup slack falls by 12.8 ps from 0 to 40 ps of
+transition and by 19.7 ps from 40 to 120 ps, so it bends most at the low
+end, and the straight line between 40 and 120 ps lay 1.4 ps above it at
+90 ps. The ``raster_dispatch_data`` outputs at FF read 0.7 ps better at
+40 fF, between points at 32 and 48 fF. The grid was then made denser where
+the timing bends (points at 20, 80, 180 and 300 ps, and loads 8 fF apart
+up to 32 fF), which brought the largest reading to +0.45 ps.
 
-The raw models, read at the top the same way, gave these differences from
-the block's own timing in functional mode (top less block, ps; positive
-reads better at the top). They are the comparison's own report on the raw
-models, one of its bad inputs below.
+Where the pessimism lies
+------------------------
 
-.. list-table::
-   :header-rows: 1
+At a derate of 1.0 every held-out row reads 14.4 ps worse at the top at
+most, and the budget context 11.9 ps. The pessimism has two causes.
 
-   * - Interface
-     - Check
-     - SS
-     - FF
-     - TT
-   * - ``tiler_`` inputs
-     - hold
-     - -12.48 to -8.91
-     - -5.67 to -4.76
-     - -7.16 to -5.33
-   * - ``tiler_`` inputs
-     - setup
-     - +17.10 to +21.22
-     - +8.36 to +9.39
-     - +11.96 to +14.00
-   * - ``tiler_`` outputs
-     - hold
-     - -3.77 to +16.50
-     - -7.27 to +3.52
-     - -5.72 to +8.82
-   * - ``tiler_`` outputs
-     - setup
-     - -58.57 to -55.56
-     - -37.32 to -36.34
-     - -44.11 to -42.42
-   * - ``raster_`` inputs
-     - hold
-     - -16.53 to -8.93
-     - -6.90 to -4.76
-     - -9.20 to -5.34
-   * - ``raster_`` inputs
-     - setup
-     - +17.11 to +25.15
-     - +8.20 to +10.50
-     - +11.96 to +15.91
-   * - ``raster_`` outputs
-     - hold
-     - +12.26 to +34.72
-     - +0.16 to +10.71
-     - +4.97 to +19.57
-   * - ``raster_`` outputs
-     - setup
-     - -80.87 to -71.59
-     - -47.48 to -44.84
-     - -58.73 to -53.81
-   * - ``reg_`` inputs
-     - hold
-     - -10.83 to -8.98
-     - -5.27 to -4.58
-     - -7.10 to -6.03
-   * - ``reg_`` inputs
-     - setup
-     - +14.57 to +16.30
-     - +6.65 to +7.27
-     - +9.26 to +10.23
-   * - ``reg_`` outputs
-     - hold
-     - +21.54 to +26.28
-     - +9.31 to +11.12
-     - +13.99 to +16.82
-   * - ``reg_`` outputs
-     - setup
-     - -35.02 to -32.90
-     - -18.64 to -18.15
-     - -23.81 to -22.76
-   * - ``fe_`` outputs
-     - hold
-     - +0.55 to +10.33
-     - -5.73 to -0.58
-     - -3.12 to +3.16
-   * - ``fe_`` outputs
-     - setup
-     - -65.40 to -63.47
-     - -40.72 to -40.33
-     - -48.74 to -47.92
-   * - ``scan_`` inputs
-     - hold
-     - -15.96 to -9.26
-     - -6.52 to -4.86
-     - -8.70 to -5.54
-   * - ``scan_`` inputs
-     - setup
-     - +16.49 to +24.48
-     - +7.32 to +10.06
-     - +10.34 to +15.38
-   * - ``scan_`` outputs
-     - hold
-     - +0.15 to +26.98
-     - -5.86 to +13.32
-     - -3.19 to +18.46
-   * - ``scan_`` outputs
-     - setup
-     - -65.56 to -33.76
-     - -40.82 to -18.70
-     - -48.97 to -23.58
-   * - Reset pins
-     - setup
-     - +51.64 to +266.85
-     - +37.09 to +197.32
-     - +41.90 to +220.23
+- **The clock driver at the budget context.** There the constraints'
+  ``BUFx4_ASAP7_75t_R`` drives ``clk`` and ``cfg_clk``, and the clock
+  reaches the block's pins 11.2 and 10.0 ps after the top's clocks at SS.
+  The block's budgets count from its own reference register, which that
+  delay moves as much as every other register, so the block's port timing
+  does not change; the top's budgets count from virtual clocks at a fixed
+  latency, so the top read input setup and output hold that much better.
+  The second fit moves each such arc's whole table by what the top still
+  read better there: input setup by up to 14.2 ps at SS, 7.1 ps at FF and
+  9.4 ps at TT, and output hold by up to 10.6, 5.8 and 7.2 ps. At every
+  other context those moves are pessimism, and the comparison's lowest
+  figures at a derate of 1.0 are these moves. Input hold and output setup
+  read that delay worse at the budget context, which is its 11.9 ps there.
+- **The constraints' 5% on the instance.** The models carry the block's
+  own derates, so the top's 0.95 and 1.05 on the block's clock-to-output
+  delays, which reach 700 ps on the ``raster_`` outputs at SS, derate
+  them a second time. That costs up to 35.1 ps of output setup and
+  33.2 ps of output hold at SS (``raster_retire_ready[7]``), 22.8 and
+  22.2 ps at FF and 26.9 and 26.1 ps at TT, and nothing on the inputs,
+  since no derate reaches a setup or hold value. Together with the clock
+  driver this gives the budget context's 44.8 ps of output setup at SS.
+  Set 1.0 on the instance to avoid it.
 
-Their causes, as far as the paths show them:
-
-- **Input setup better, input hold worse.** The constraints for the top
-  launch each input budget from a virtual clock whose latency is the
-  reference register's arrival measured without the clock port's driver
-  (229.4 and 267.8 ps at SS), while the block launches it from the same
-  register behind the ``BUFx4_ASAP7_75t_R`` driver (284.8 ps late at SS on
-  ``raster_retire_data[52]``'s path). The models' setup and hold values
-  are scalars taken with an ideal input slew.
-- **Resets.** The reset bound ignores clock latency, but the raw model
-  folds the clock's arrival at each synchronizer into the setup value,
-  which ``-ignore_clock_latency`` can't take out at the top: ``rst_n`` read
-  266.9 ps better at SS, ``cfg_rst_n`` 51.6 ps.
-- **Output setup worse.** The block captures an output's setup check at
-  the reference register's late arrival with the port driver: on
-  ``fe_overflow_valid`` at SS, ``g_bank[0].bank.s1_link[27]`` at
-  284.8 ps after the edge, slack 312.1 ps. The top captures it at the
-  virtual clock's early latency, 229.4 ps. The 55.4 ps between them, and
-  the clock port driver's delay into the model's clock pin against the
-  block's, make up the 63.5 to 65.4 ps that every ``fe_`` output read
-  worse at SS; ``fe_overflow_valid``'s path (launch at 283.8 ps, data at
-  632.7 ps) has nothing of its own in it. The other ``clk`` outputs read
-  worse by the same mechanism, and the ``raster_`` outputs more, with
-  their model pins' capacitance on top of the 20 fF budget.
-- **Output hold better.** A raw model has one clock-to-output table per
-  output edge, taken from the latest path; the top's early path is that
-  table with the early derate, not the block's earliest path. The
-  ``raster_`` and ``reg_`` outputs read up to 34.7 and 26.3 ps better at
-  SS, more than the 8 ps hold uncertainty.
-
-After the fit no port reads worse at the top than the margin, so no
-pessimism above 20 ps is left to trace.
+The table points themselves hold the block's timing to the margin: the
+second fit moved no point by more than 0.005 ps.
 
 Checks on bad inputs
 --------------------
 
-``make views-compare-bad views-block-signoff-bad`` failed on each bad
-input, on the figure that the input spoils, on the first run's views and
-again on the release run's:
+``make views-compare-bad`` runs the comparison on bad inputs, each of
+which must fail, and shows where:
 
-- the raw models at every corner and mode (as release 1.0's scripts wrote
-  the models): 9,701 failures, among them ``FAIL ss_func reg_rdata[22]
-  hold (rise): 126.0 ps at the top, 100.1 ps in the block, +25.9 ps
-  better``;
-- the fitted SS functional early model with the clock-to-output of
-  ``reg_rdata[22]`` made 5 ps slower on both edges
-  (``tests/cases/model_defects.py``): 2 failures, on that port's hold;
-- both fitted SS functional models with the hold values of
-  ``raster_retire_data[19]`` made 5 ps lower: 2 failures, on that port's
-  hold;
-- a comparison with the top's reading missing: ``ss_func: could not be
-  read``;
-- the block's timing with ``reg_ack``'s setup rows moved by 1 ps, against
-  sign-off: ``FAIL ss_func reg_ack setup``.
+- the raw models as ``write_timing_model`` gives them;
+- models fitted at the budget context alone, as release 1.0.1 fitted its
+  models (``tests/cases/fit_release_1_0_1.py``, the fit of release 1.0.1
+  reading the top's budget rows at the constraints' derates);
+- the hand-off early model at SS with the clock-to-output tables of
+  ``reg_rdata[22]`` made 5 ps slower;
+- the hand-off models at SS with the hold tables of
+  ``raster_retire_data[19]`` made 5 ps lower;
+- a top reading without the ``slow`` context;
+- a corner without the top's reading.
 
-``python3 -m unittest discover -s tests/views`` (in CI) runs the fit, the
-comparison and the library step on small cases in ``tests/cases/views/``,
-passing and bad.
+Their results in the release run are recorded in the run record "Release
+1.0.2". On the first run's SS ``func`` case, the models fitted as release
+1.0.1 fitted them (the same arcs and values as release 1.0.1's SS
+``func`` models, apart from the header comment) failed on 27,122 rows.
+At the budget context with the constraints' derates they read every row
+0.10 ps worse, as in release 1.0.1; with a derate of 1.0 on the instance,
+output hold up to 33.3 ps better (``raster_dispatch_data[288]``), since
+their early tables had been divided by 0.95. At the held-out contexts they
+read up to 66.3 ps better (``reg_wdata[2]`` setup at ``slow``, whose
+scalar setup value does not follow a 320 ps transition), 43.0 ps at
+``inner`` and 38.9 ps at ``fast``.
 
 The block's timing against sign-off's
 -------------------------------------
 
-``make views-block-signoff`` against release 1.0's sign-off run, and
-again in the release run of 1.0.1 against its own sign-off run, with the
-same lines in both: every
-output's setup and hold slack equals sign-off's in all six corners and
-modes (986 each), and so does each input's worst path where sign-off lists
-a path from that port to the same endpoint (596 to 616 ports by case),
-largest difference 0.006 ps (FF, shift); every path that sign-off lists
-from an input is no worse than the port's worst here. Sign-off lists each
-endpoint's worst paths, so an input whose paths are nowhere the worst at
-their endpoint is not listed there, and its figure rests on the project's
-session alone.
-
-Ports, pins and clocks
-----------------------
-
-``scripts/read_views.tcl`` (exit status 0) read the netlist, the abstract
-and the twelve models: 890 ports each, 0 missing, 0 extra, 0 with another
-direction, and ``VDD`` and ``VSS`` as supply pins in every model and in
-the abstract. Every signal pin lies on the edge, layer and span that the
-floorplan gives it (0 off their place): 113 on the west edge and 33 on the
-east edge on M4, 88 on the north edge and 656 on the south edge on M5. The
-supply pins are 49 ``VSS`` and 48 ``VDD`` stripes on M9, 2.0 um wide at a
-pitch of 6.0 um per rail. M1 to M8 and the four threshold-voltage layers
-are obstructed over the whole outline.
-
-The clock figures are those of release 1.0's models, in both modes (ps;
-tree without derates, budget reference early and late with derates and
-without the port driver, and sign-off's reference arrival):
-
-.. list-table::
-   :header-rows: 1
-
-   * - Corner
-     - ``clk`` tree
-     - ``clk`` reference
-     - sign-off
-     - ``cfg_clk`` tree
-     - ``cfg_clk`` reference
-     - sign-off
-   * - SS
-     - 226.4 to 299.1
-     - 229.4, 267.8
-     - 263.7
-     - 43.1 to 51.7
-     - 42.5, 51.5
-     - 61.0
-   * - FF
-     - 156.6 to 227.3
-     - 165.0, 192.3
-     - 185.8
-     - 31.1 to 37.8
-     - 31.3, 37.5
-     - 40.3
-   * - TT
-     - 180.7 to 250.6
-     - 187.1, 217.1
-     - 211.8
-     - 35.1 to 42.2
-     - 35.1, 41.8
-     - 47.0
-
-Every tree is within the 350 ps limit. ``pmm_func.sdc`` and
-``pmm_shift.sdc`` are byte for byte release 1.0's.
+``make views-block-signoff`` compares the block's port timing at the
+budget context (``block_C_M.tsv``, by path search) with the sign-off run's
+timing after that run, as in release 1.0.1. The block sessions of 1.0.2
+write that table the same way, and in the first run all six tables were
+byte for byte those of release 1.0.1's run.
 
 What was not checked
 --------------------
 
-- The bound was compared at the budgets' drivers and loads only. The
-  setup and hold values stay scalars, and the tables keep the latest
-  path's slope against load, so a weaker port driver, a slower clock at
-  the block's pins or another load was not compared.
-- The fit counts on the 5% early and late derates of the constraints for
-  the top on the block's instance.
-- No top was built beyond the block alone with its ports brought out, and
-  flat timing of the netlist at a top was not run.
-- The pin shapes in the abstract were not compared with the GDS, and the
-  GDS was not run through DRC or LVS at a top.
-- The macros' views are typical only, so every arc through a macro, and
-  the macros' clock arrivals, are estimates.
+- Each context puts one transition on every data pin and one on both
+  clocks. Where paths from two pins meet, the timer carries the slower
+  transition on, so a pin next to slower ones can read worse in the block
+  than its own table gives. Mixed transitions were not compared.
+- The models take the clock's arrival at the block's pin as the origin of
+  the budgets of the constraints for the top. A later arrival at the pin
+  than at the parent's own registers (a driver, a longer branch) makes
+  the top read inputs better by that delay unless the parent adds it to
+  the virtual clocks' latency. Only the budget context's own driver is
+  allowed for in the models.
+- The output transition tables and the clock tree arcs stay
+  ``write_timing_model``'s own (over load, and scalars); the comparison
+  reads slack only.
+- Between the held-out contexts, the bound rests on the timer's
+  interpolation between table points; the held-out contexts sample it at
+  six points of the range.
+- Arcs through macros, and the macros' clock arrivals, rest on typical
+  fakeram views derated by 10%, so they are estimates.

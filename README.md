@@ -63,6 +63,23 @@ corners and two modes, and the block's port timing equal to the sign-off
 run's (`runs/release-1.0.1.rst`). Release 1.0's record stays in
 `runs/release-1.0.rst`.
 
+**Release 1.0.2 makes the timing models bound the block over the drivers,
+loads and derates that a parent can present**, which the specification
+states under "Timing model range": 2 to 320 ps at the data pins, 2 to
+100 ps at `clk` and `cfg_clk`, 0 to 40 fF on the outputs, and a derate of
+1.0 to 5% on the block's instance. The setup and hold values become tables
+over the transitions at the pin and at its clock, and the clock-to-output
+delays tables over the clock's transition and the load, each point fitted
+to the block's own timing at a grid of 27 contexts. `make views` compares
+the top with the block at the budget context and at six contexts from
+which no model value was built, each with a derate of 1.0 and of 5%, and
+fails if a port reads more than 1 ps better (`runs/views.rst`). The
+routed database's extraction is now redone on a change of its inputs'
+content, not their dates, and `make -n signoff` lists the commands
+without starting a check. No input of a flow stage changed. This commit
+is the release candidate; its release run is made from a clean checkout
+of it.
+
 ## Targets and results
 
 Testbench figures are from commit 83ef62e (Verilator, twelve runs); the
@@ -164,10 +181,10 @@ Open:
   count or the allocator's page decay: the router keeps each batch of
   workers until the batch ends (`runs/route-memory.rst`). It fits the
   machine's 48 GiB with nothing else running, but not the 40 GB target.
-- The hand-off models bound the block's own timing at the budgets' port
-  drivers and loads, where the comparison checks them; a weaker driver, a
-  slower clock at the block's pins or another load was not compared, and
-  the setup and hold values stay scalars (`runs/views.rst`).
+- The hand-off models are compared with the block at one transition on
+  every data pin and one on both clocks per context; mixed transitions,
+  and a clock that reaches the block's pins later than the parent's own
+  registers, were not compared (`runs/views.rst`).
 - `make model` takes 130 s and about 255 s for its two models, close to the
   five-minute limit on a busy machine.
 
@@ -192,11 +209,11 @@ synthesis 19 min, floorplan 4.5, placement 14, clock tree 19, global route
 | `bash .ci/run` | The test command: specification, design, testbench, coverage and mutant checks by `signoff`, the flow through placement, the early sign-off of the placed database, the floorplan check on the placed database and on bad inputs, the reference model's tests, and the tests of the models' fit and the views comparison on small cases (about 25 minutes, mostly synthesis and placement) |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final`, `gds` | Flow stages into `build/pmm/`, each redone when its inputs' content changes; the final stage fills the routed database |
 | `make eco` | The ECO stage, part of the default build: it repairs slew, setup and hold on parasitics extracted from the routed database and routes the changed nets and the scan enable nets again (about 1 h 40 min and 45.5 GB on this die); `make ECO=0 gds` finishes from the routed database without it |
-| `make signoff` | Every stage to the GDS, then `signoff run signoff/pmm.toml` beside the project's own checks and the hand-off views (two at a time, `VIEW_JOBS`), and last the block's port timing against the sign-off run's (`views-block-signoff`); exits non-zero if any of them fails |
+| `make signoff` | Every stage to the GDS, then `signoff run signoff/pmm.toml` beside the project's own checks and the hand-off views (three at a time, `VIEW_JOBS`), and last the block's port timing against the sign-off run's (`views-block-signoff`); exits non-zero if any of them fails; `make -n signoff` lists the commands and runs none |
 | `make signoff SIGNOFF_ARGS="--release -j 12"` | The release run: the same, with the release bars, under which nothing may be open and the figures are compared with `runs/signoff.csv` (`--record`, which writes that file, is a run of its own) |
 | `make scan-flush`, `reset-sim`, `reset-sim-final`, `check-outline`, `check-clock`, `check-cells` | The project's own checks, each on the final netlist or database |
 | `make checks-bad` | Each own check on its bad input from `tests/cases/`, where it must fail, the views comparison on bad models and the block-timing check on a moved figure included (the latter needs the sign-off run's timing) |
-| `make views` | The hand-off views in `build/pmm/views/` (LEF, late and early Liberty models at SS, FF and TT for `func` and `shift`, netlist, SPEF, SDC, GDS), and the comparison of every port's slack at a top with the block's own (`build/pmm/views-check/compare.txt`), which fails on a port read more than 1 ps better |
+| `make views` | The hand-off views in `build/pmm/views/` (LEF, late and early Liberty models at SS, FF and TT for `func` and `shift`, netlist, SPEF, SDC, GDS), and the comparison of every port's slack at a top with the block's own at the budget context and six held-out contexts (`build/pmm/views-check/compare.txt`), which fails on a port read more than 1 ps better |
 | `make views-block-signoff` | The block's port timing, from which the models are fitted, against the sign-off run's timing in `build/signoff/pmm/timing` |
 | `make image` | The picture of the final layout |
 | `make unit-size` | Cells and flip-flops by unit, synthesized with each unit kept, against the flat netlist |
