@@ -151,13 +151,12 @@ The models bound the block over the range that the specification gives
 under "Timing model range": a transition of 2 to 320 ps at every data pin
 and of 2 to 100 ps at ``clk`` and ``cfg_clk``, 0 to 40 fF on every
 output, and a derate on the block's instance of 0.95 to 1.0 early and 1.0
-to 1.05 late. Keep every pin within it; ``report_checks -fields {slew
+to 1.05 late. Keep every pin within it. ``report_checks -fields {slew
 cap}`` on the paths into and out of the block shows the transition at each
-pin and the load on each output. Within the range, at SS, FF and TT in
-both modes, every port reads no more setup or hold slack at the top than
-in the block's own timing at the same transitions and loads, for each
-edge of its signal, the reset pins included. ``make views`` checks this at
-the budget context (the constraints' own drivers and loads) and at six
+pin and the load on each output. ``make views`` compares every port's setup
+and hold slack at the top, for each edge of its signal and the reset pins
+included, with the block's own timing at the same transitions and loads,
+at SS, FF and TT in both modes. It does so at the budget context (the constraints' own drivers and loads) and at six
 contexts from which no model value was built, each with a derate of 1.0
 and with the 5% of the constraints on the instance, and fails if a port
 reads better by more than 1 ps. The reading is in the run record "Hand-off
@@ -168,22 +167,24 @@ pin and at its clock pin, and each output's clock-to-output delays are
 tables over the transition at the clock pin and the load. The tables' points
 are the block's own timing at a grid of contexts: nine data transitions
 from 0 to 360 ps, three clock transitions (0, 50 and 130 ps) and seven
-loads from 0 to 56 fF. Between the points the timer interpolates, which
-read at most 0.45 ps better than the block at the held-out contexts of
-the views' first run. Each arc's
-table is then moved as a whole by what the top still read better at the
-budget context, where the constraints' ``BUFx4_ASAP7_75t_R`` drives
-``clk`` and delays the clock at the pin by about 10 ps at SS. The block's
-budgets count from its own registers and do not see that delay, while the
-top's virtual clocks do, so the top read input setup and output hold that
-much better there. The move leaves that much pessimism at every other
-context: up to 14.2 ps of input setup and 10.6 ps of output hold at SS.
+loads from 0 to 56 fF. Between the points the timer interpolates. At the
+held-out contexts of release 1.0.2's run the top read at most 0.45 ps
+better than the block. Each arc's table is then moved as a whole by what
+the top still read better at the budget context. There the constraints'
+``BUFx4_ASAP7_75t_R`` drives ``clk`` and ``cfg_clk`` and delays the clock
+at the pin by 10 to 11 ps at SS. The block's budgets count from its own
+registers, which that delay moves with the rest, while the top's budgets
+count from virtual clocks at a fixed latency, so the top read input setup
+and output hold that much better there. The move leaves that much
+pessimism at every other context, up to 14.2 ps of input setup and
+10.6 ps of output hold at SS, in both modes.
 
 The 5% derates of ``pmm_func.sdc`` and ``pmm_shift.sdc`` reach the
 block's clock-to-output delays if you leave them on the instance. That
 costs up to 35.1 ps of output setup and 33.2 ps of output hold at SS on
-the ``raster_`` outputs, whose clock-to-output delays reach 700 ps, on top
-of the block's own derates, and nothing on the inputs, whose setup and
+``raster_retire_ready[7]``, whose clock-to-output delay
+reaches 700 ps, and up to 22.8 ps at FF and 26.9 ps at TT on
+``scan_out[3]``, on top of the block's own derates, and nothing on the inputs, whose setup and
 hold values take no derate.
 
 Keep these limits of the models in mind:

@@ -401,9 +401,9 @@ Every clock gate is enabled while its domain is in reset.
 Timing model range
 ------------------
 
-The block's timing models hold over the context below, at SS, FF and TT
-and in both modes. A parent that keeps every pin within it reads no port
-of the block better than the block's own timing does.
+The block's timing models are built and compared over the context below,
+at SS, FF and TT and in both modes. The parent must keep every pin of the
+block within it.
 
 .. list-table::
    :header-rows: 1

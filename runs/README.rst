@@ -167,5 +167,16 @@ clock tree the clocks are ideal, so hold figures there are not final.
      - 0
      - 0 router markers; DRC and routing check pass
      - 31,386
+   * - `Release 1.0.2 <release-1.0.2.rst>`_, commit d99cf68 in the build
+       folder of 1.0 and 1.0.1
+     - Views only: models that bound the block over a range of contexts,
+       compared at six held-out contexts; whole sign-off run with the
+       release bars: SIGNOFF PASS
+     - +5.2 at sign-off
+     - 0 at sign-off
+     - +4.6 at FF at sign-off
+     - 0
+     - 0 router markers; DRC and routing check pass
+     - 31,386
 
 Cell area includes the 12,229 um2 of macros.

@@ -19,18 +19,26 @@ release 1.0.
 Which run the figures come from
 -------------------------------
 
-The figures below come from the first run of these scripts on release
-1.0's final database, in a build folder of its own (``make -f
-flow/views.mk -j 6 VIEW_THREADS=2 views-compare view-models`` with
-``BUILD_DIR`` naming it, 16:38 to 17:23 on 2026-12-26). That run read the
-parasitics again in full after each change of load, not reduced as the
-committed scripts do (below), and its SS shift session was stopped by the
-kernel for want of memory after 28 of its 33 contexts, since each full
-read kept another 0.65 GB and six sessions ran at once. Its figures
-therefore cover five of the six corners and modes: SS ``func``, FF and TT
-in both modes. The release run of 1.0.2 builds every view again with the
-committed scripts, and its reading of all six is recorded in the run
-record "Release 1.0.2".
+The views, their comparison and the figures below are those of the
+release run of 1.0.2 (`Release 1.0.2 <release-1.0.2.rst>`_, commit
+d99cf68, 2026-12-26), which built them from release 1.0's final database
+in ``make signoff`` (18:12 to 20:21, three sessions at a time with one
+thread each). The summaries at the head of the comparison's report are
+kept in ``runs/views-compare-1.0.2.txt``.
+
+A first run of the scripts on the same database, in a build folder of its
+own (``make -f flow/views.mk -j 6 VIEW_THREADS=2 views-compare
+view-models``, 16:38 to 17:23), read the parasitics again in full after
+each change of load rather than reduced. Its SS shift session was stopped
+by the kernel for want of memory after 27 of its 33 contexts, since each
+full read kept another 0.65 GB and six sessions ran at once. On the other
+five corners and modes its port tables and its ten models are byte for
+byte those of the release run, so the reduced read changed no figure.
+Since ``flow/views.mk`` run on its own leaves out the ``Makefile``'s
+``pipefail``, that run went on after the stopped session and compared
+stale SS shift models; the comparison then failed on the session's cut
+table. The bad inputs below were first run by hand on that run's SS
+``func`` case.
 
 The contexts
 ------------
@@ -157,7 +165,8 @@ the contexts were built on them:
   load, nine reads a session). Read in full, each read kept another
   0.65 GB; read with ``-reduce``, 0.15 GB. Either way, after one and
   after two changes of load, the session gave the same slack on all 3,532
-  timed port rows, to the last digit, as a session of its own whose
+  port rows with a finite slack (3,452 of them timed by the path search),
+  to the last digit, as a session of its own whose
   constraints held that context from the start with sign-off's budget
   references. Reading only the output nets' parasitics does not serve:
   ``read_spef`` then drops every other net, and 1,972 rows moved.
@@ -192,9 +201,10 @@ top.
 The comparison
 --------------
 
-In the first run (five corners and modes, 17,252 timed rows each per
-context and derate), every row at every compared context read no better
-at the top than in the block by more than 0.45 ps:
+``views comparison: pass``: 289,800 rows of port, check and edge on 888
+ports in 84 readings (six corners and modes, seven contexts, two derates),
+20,700 timed rows in each context and derate. No row at any compared
+context read better at the top than in the block by more than 0.45 ps:
 
 .. list-table::
    :header-rows: 1
@@ -205,7 +215,7 @@ at the top than in the block by more than 0.45 ps:
      - Most the top reads worse (ps, where)
    * - budget
      - 1.0
-     - -0.10 (FF ``func``, ``reg_addr[7]`` setup)
+     - -0.10 (SS ``shift``, ``raster_dispatch_credit[2]`` setup)
      - -11.9 (SS ``func``, ``raster_dispatch_data[25]`` setup)
    * - budget
      - 0.95, 1.05
@@ -214,11 +224,11 @@ at the top than in the block by more than 0.45 ps:
    * - ``fast``
      - 1.0
      - +0.03 (FF ``func``, ``raster_retire_data[234]`` hold)
-     - -14.3 (SS ``func``, ``scan_in[9]`` setup)
+     - -14.3 (SS ``shift``, ``scan_in[9]`` setup)
    * - ``slow``
      - 1.0
      - +0.45 (FF ``func``, ``raster_dispatch_data[129]`` setup)
-     - -14.4 (SS ``func``, ``raster_retire_data[226]`` setup)
+     - -14.4 (SS ``shift``, ``raster_retire_data[226]`` setup)
    * - ``inner``
      - 1.0
      - +0.17 (SS ``func``, ``raster_retire_data[60]`` hold)
@@ -230,28 +240,36 @@ at the top than in the block by more than 0.45 ps:
    * - ``fast_data``
      - 1.0
      - +0.45 (FF ``func``, ``raster_dispatch_data[129]`` setup)
-     - -14.2 (SS ``func``, ``scan_in[9]`` setup)
+     - -14.2 (SS ``shift``, ``scan_in[9]`` setup)
    * - ``slow_data``
      - 1.0
      - +0.10 (SS ``func``, ``raster_retire_data[226]`` hold)
-     - -14.4 (SS ``func``, ``raster_retire_data[226]`` setup)
+     - -14.4 (SS ``shift``, ``raster_retire_data[226]`` setup)
 
 With the constraints' 0.95 and 1.05 on the instance the held-out contexts
 read at most +0.17 ps better and up to 43.4 ps worse. The comparison's
 report (``build/pmm/views-check/compare.txt``) gives every row and, per
 mode, interface, direction, check, corner, context and derate, the worst
-port at the top and the range of the difference.
+port at the top, the block's slack there and the range of the difference.
+``runs/views-compare-1.0.2.txt`` keeps those lines for the budget context
+and for ``slow``. At the budget context with a derate of 1.0 the worst
+port of each interface reads within 0.1 ps of the block on the check that
+the budget shift set (input setup, output hold) and up to the clock
+driver's delay worse on the other (for example ``tiler_link_data[38]``
+hold at SS in ``func``, 54.9 ps at the top against 61.1 ps in the block).
 
 A first grid of five data transitions (0 to 360 ps) and five loads (0 to
 48 fF), run the same way, failed: at the ``inner`` context (90 ps) the
 reset pins read 1.2 to 1.3 ps better at the top at SS in ``func``. The
-block's ``rst_n`` setup slack falls by 12.8 ps from 0 to 40 ps of
-transition and by 19.7 ps from 40 to 120 ps, so it bends most at the low
-end, and the straight line between 40 and 120 ps lay 1.4 ps above it at
-90 ps. The ``raster_dispatch_data`` outputs at FF read 0.7 ps better at
+block's ``rst_n`` setup slack falls by 0.32 ps per ps of transition
+below 40 ps and by 0.25 ps per ps from 40 to 120 ps, and the straight line
+between 40 and 120 ps lay 1.4 ps above it at 90 ps. The ``raster_dispatch_data`` outputs at FF read 0.7 ps better at
 40 fF, between points at 32 and 48 fF. The grid was then made denser where
 the timing bends (points at 20, 80, 180 and 300 ps, and loads 8 fF apart
-up to 32 fF), which brought the largest reading to +0.45 ps.
+up to 32 fF), which brought the largest reading to +0.45 ps. On the
+denser grid the ``rst_n`` slope is 0.29, 0.34, 0.29 and 0.20 ps per ps
+over 0 to 20, 20 to 40, 40 to 80 and 80 to 120 ps, and 90 ps reads on the
+line from 80 to 120 ps, so ``inner`` no longer tests that bend much.
 
 Where the pessimism lies
 ------------------------
@@ -268,13 +286,17 @@ most, and the budget context 11.9 ps. The pessimism has two causes.
   latency, so the top read input setup and output hold that much better.
   The second fit moves each such arc's whole table by what the top still
   read better there: input setup by up to 14.2 ps at SS, 7.1 ps at FF and
-  9.4 ps at TT, and output hold by up to 10.6, 5.8 and 7.2 ps. At every
+  9.4 ps at TT, and output hold by up to 10.6, 5.8 and 7.2 ps. The clock's
+  delay at the pin accounts for 11.2 ps of the 14.2 ps of input setup at
+  SS (``raster_retire_data[15]``); the other 3 ps, which the data pins'
+  own drivers or the clock's transition at the pin may give, was not
+  traced. At every
   other context those moves are pessimism, and the comparison's lowest
   figures at a derate of 1.0 are these moves. Input hold and output setup
   read that delay worse at the budget context, which is its 11.9 ps there.
 - **The constraints' 5% on the instance.** The models carry the block's
   own derates, so the top's 0.95 and 1.05 on the block's clock-to-output
-  delays, which reach 700 ps on the ``raster_`` outputs at SS, derate
+  delays, which reach 700 ps on ``raster_retire_ready[7]`` at SS, derate
   them a second time. That costs up to 35.1 ps of output setup and
   33.2 ps of output hold at SS (``raster_retire_ready[7]``), 22.8 and
   22.2 ps at FF and 26.9 and 26.1 ps at TT, and nothing on the inputs,
@@ -302,17 +324,27 @@ which must fail, and shows where:
 - a top reading without the ``slow`` context;
 - a corner without the top's reading.
 
-Their results in the release run are recorded in the run record "Release
-1.0.2". On the first run's SS ``func`` case, the models fitted as release
-1.0.1 fitted them (the same arcs and values as release 1.0.1's SS
-``func`` models, apart from the header comment) failed on 27,122 rows.
-At the budget context with the constraints' derates they read every row
-0.10 ps worse, as in release 1.0.1; with a derate of 1.0 on the instance,
-output hold up to 33.3 ps better (``raster_dispatch_data[288]``), since
+In ``make checks-bad`` after the release run each of them failed as it
+must: the raw models on 120,052 rows; the models fitted as release 1.0.1
+fitted them on 166,944 rows at all six corners and modes; the slower
+early arc on 2 rows and the lower hold values on 24; the reading without
+``slow`` and the missing reading once each. The models fitted as release
+1.0.1 fitted them are, at every corner and mode, release 1.0.1's shipped
+models apart from their header comment. At the budget context with the
+constraints' derates they read every row 0.10 ps worse, as in release
+1.0.1. With a derate of 1.0 on the instance they read output hold up to
+33.3 ps better (``raster_dispatch_data[288]`` at SS), since the moves of
 their early tables had been divided by 0.95. At the held-out contexts they
-read up to 66.3 ps better (``reg_wdata[2]`` setup at ``slow``, whose
-scalar setup value does not follow a 320 ps transition), 43.0 ps at
-``inner`` and 38.9 ps at ``fast``.
+read up to 66.3 ps better (``reg_wdata[2]`` setup at ``slow`` at SS,
+whose scalar setup value does not follow a 320 ps transition), 51.1 ps at
+``middle`` and ``fast_data``, 43.0 ps at ``inner`` and 38.9 ps at
+``fast``.
+
+The slower early arc failed only at the budget context (+4.9 ps), not at
+the held-out ones, where the budget shift of the output hold tables
+leaves up to 10.6 ps of pessimism at SS that hides a 5 ps defect. The
+lower hold values failed at every context (+5.0 ps), since input hold
+takes no budget shift.
 
 The block's timing against sign-off's
 -------------------------------------
@@ -320,8 +352,11 @@ The block's timing against sign-off's
 ``make views-block-signoff`` compares the block's port timing at the
 budget context (``block_C_M.tsv``, by path search) with the sign-off run's
 timing after that run, as in release 1.0.1. The block sessions of 1.0.2
-write that table the same way, and in the first run all six tables were
-byte for byte those of release 1.0.1's run.
+write that table the same way, and in the release run all six tables were
+byte for byte those of release 1.0.1's run. After the release run's
+sign-off run the check passed on every corner and mode: all 986 output
+checks equal, and every input whose worst path sign-off lists, largest
+difference 0.006 ps (FF ``shift``).
 
 What was not checked
 --------------------
@@ -341,6 +376,13 @@ What was not checked
   reads slack only.
 - Between the held-out contexts, the bound rests on the timer's
   interpolation between table points; the held-out contexts sample it at
-  six points of the range.
+  six points of the range. None of them lies on the kit's own table
+  points (5, 10, 20, 40, 80, 160 and 320 ps), and the output tables'
+  corners at 2 ps with 40 fF and at 100 ps with 0 fF were not read.
+- ``flow/views_fit.py`` writes its models before it stops on a row that it
+  can't fit, so a failed fit leaves models that a later ``make`` takes as
+  current, and ``flow/views.mk`` run on its own, without the
+  ``Makefile``, lacks its ``pipefail`` and its bad-input helper. Neither
+  was changed after the release commit.
 - Arcs through macros, and the macros' clock arrivals, rest on typical
   fakeram views derated by 10%, so they are estimates.

@@ -51,9 +51,10 @@ block's own timing (up to 34.7 ps of output hold and 266.9 ps of reset
 setup at SS). Release 1.0.1 hands over a late and an early model for each
 corner and mode, fitted to the block's own port timing, so that a top
 reads every port 0.1 ps worse than the block, and `make views` fails if
-any port reads better by more than 1 ps (`runs/views.rst`). Every flow
-stage keeps release 1.0's inputs. **Release 1.0.1 is commit cebde1a, the
-current release, and its release run ended in SIGNOFF PASS**: one `make
+any port reads better by more than 1 ps at that context (record of its
+views: `runs/views.rst` at commit a46611e). Every flow stage keeps
+release 1.0's inputs. **Release 1.0.1 is commit cebde1a, and
+its release run ended in SIGNOFF PASS**: one `make
 signoff SIGNOFF_ARGS="--release -j 12"` from a clean checkout of cebde1a,
 in the build folder that release 1.0 filled (every stage kept by its
 hash, the old views moved out), on 2026-12-26 from 12:06 to 14:32, with
@@ -66,8 +67,8 @@ run's (`runs/release-1.0.1.rst`). Release 1.0's record stays in
 **Release 1.0.2 makes the timing models bound the block over the drivers,
 loads and derates that a parent can present**, which the specification
 states under "Timing model range": 2 to 320 ps at the data pins, 2 to
-100 ps at `clk` and `cfg_clk`, 0 to 40 fF on the outputs, and a derate of
-1.0 to 5% on the block's instance. The setup and hold values become tables
+100 ps at `clk` and `cfg_clk`, 0 to 40 fF on the outputs, and a derate on
+the block's instance of 0.95 to 1.0 early and 1.0 to 1.05 late. The setup and hold values become tables
 over the transitions at the pin and at its clock, and the clock-to-output
 delays tables over the clock's transition and the load, each point fitted
 to the block's own timing at a grid of 27 contexts. `make views` compares
@@ -76,9 +77,19 @@ which no model value was built, each with a derate of 1.0 and of 5%, and
 fails if a port reads more than 1 ps better (`runs/views.rst`). The
 routed database's extraction is now redone on a change of its inputs'
 content, not their dates, and `make -n signoff` lists the commands
-without starting a check. No input of a flow stage changed. This commit
-is the release candidate; its release run is made from a clean checkout
-of it.
+without starting a check. No input of a flow stage changed. **Release
+1.0.2 is commit d99cf68, the current release, and its release run ended
+in SIGNOFF PASS**: one `make signoff SIGNOFF_ARGS="--release -j 12"` from
+a clean checkout of d99cf68 with the checkout's own file dates, in the
+build folder that releases 1.0 and 1.0.1 used (every stage kept by its
+hash, the routed database extracted once and its old SPEF kept), on
+2026-12-26 from 17:45 to 20:21, with 29 checks passed, the same figures
+as release 1.0, every own check passed beside it, the views' comparison
+passed on all 888 timed ports at six corners and modes and seven contexts
+(at most 0.45 ps better at the top), and the block's port timing equal to
+the sign-off run's. `make checks-bad` passed in full at d99cf68 after it
+(`runs/release-1.0.2.rst`). The records of 1.0 and 1.0.1 stay in
+`runs/release-1.0.rst` and `runs/release-1.0.1.rst`.
 
 ## Targets and results
 
@@ -155,13 +166,14 @@ with `signoff/pending` empty, and the project's own checks (scan
 flush, four-state reset simulation, outline and utilization, clock report
 per sink class, hold-buffer and SLVT shares, scan chains). Each own check
 is seen to fail on its bad input from `tests/cases/` (`make checks-bad`,
-last run at commit ea71b58 on the signed-off database: 13 bad inputs, each
-failed as it must; the views' bad inputs added since were run on
-release 1.0's database and failed as they must, `runs/views.rst`). The
-hand-off models of 1.0.1, built by `make views` on release 1.0's final
-database, read no port better at a top than the block's own timing at any
-corner or mode, and the block's timing equals the sign-off run's
-(`runs/views.rst`). The release run of 1.0 (`runs/release-1.0.rst`) built commit ea71b58 from a clean
+last run in full at commit d99cf68 on the signed-off database after the
+release run of 1.0.2, where each bad input failed as it must,
+`runs/release-1.0.2.rst`). The hand-off models of 1.0.2, built by `make
+views` on release 1.0's final database, read no port more than 0.45 ps
+better at a top than the block's own timing at the budget context and at
+six held-out contexts, at every corner and mode, and the block's timing
+equals the sign-off run's (`runs/views.rst`); release 1.0.1's models read
+up to 66.3 ps better there. The release run of 1.0 (`runs/release-1.0.rst`) built commit ea71b58 from a clean
 checkout into an empty build folder, in three `make` steps in that folder
 since the whole run (about 8.5 hours) is longer than a working session,
 and ended in SIGNOFF PASS under `--release`, with the same databases and
@@ -182,9 +194,19 @@ Open:
   workers until the batch ends (`runs/route-memory.rst`). It fits the
   machine's 48 GiB with nothing else running, but not the 40 GB target.
 - The hand-off models are compared with the block at one transition on
-  every data pin and one on both clocks per context; mixed transitions,
-  and a clock that reaches the block's pins later than the parent's own
-  registers, were not compared (`runs/views.rst`).
+  every data pin and one on both clocks per context. Mixed transitions, a
+  clock that reaches the block's pins later than the parent's own
+  registers, the output tables' corners at 2 ps with 40 fF and at 100 ps
+  with 0 fF, and transitions at the kit's own table points (5 to 320 ps)
+  were not compared (`runs/views.rst`).
+- The models carry up to 14.2 ps of input-setup and 10.6 ps of
+  output-hold pessimism at SS away from the budget context, since that
+  context's clock driver moves the top's clock but not the block's budgets.
+- `flow/views_fit.py` writes its models before it stops on a row it
+  can't fit, so a failed fit leaves models that a later `make` takes as
+  current; `flow/views.mk` run on its own, without the `Makefile`, lacks
+  its `pipefail` and its bad-input helper; the extraction's hash leaves
+  out `flow/setup.tcl` and `flow/settings.tcl`, which its script reads.
 - `make model` takes 130 s and about 255 s for its two models, close to the
   five-minute limit on a busy machine.
 
