@@ -292,6 +292,18 @@ the edge that accepts the op 3 are served from the old slot, because the slot is
 registered with each pop and ``bin_slot`` changes only after both engines have
 sent op 3. ``bin_open`` low holds both engines off during the save.
 
+Such a page can reach the engine after its op 3, so the port keeps a carry
+mark with each queued response. The mark is set on a response that arrives
+while the engine is closed and on every queued response at the edge that
+accepts the op 3. A page taken with the mark, or taken at the op 3 edge, is
+written into the engine's list of four carried pages. A link and seal of
+increment 0 whose page is in the list, or is the page taken at the same edge,
+skips the slot check, has ``first`` cleared and removes the page from the
+list. The record bank then frees it into the slot of its page bit 12, as for
+any return. A pop accepted at the op 3 edge arrives two edges later, and
+``scene_start`` comes at least 64 cycles after the second op 3, so no such
+page arrives unmarked.
+
 Resets
 ------
 

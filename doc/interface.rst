@@ -294,6 +294,16 @@ still queued. After an engine's op 3 has been accepted, its
 starts binning. A pop request that is still valid then is served from the
 next scene's slot.
 
+A pop accepted at or before the edge that accepts the engine's op 3 is
+served from the slot that the op 3 ends, even when its page arrives later.
+Up to four such pages can reach the engine at or after that edge. The engine
+returns each of them with a link and seal of increment 0, to any macrotile
+below ``MACROTILES``, once its ``tiler_link_ready`` is high again and before
+its next op 3. The block frees the page into its own slot's free list and
+counts no error, and ignores ``first`` on such a return. Any other link of a
+page that is not of the binning slot counts error ``owner``, and a return to
+a macrotile at or above ``MACROTILES`` leaves the page with the engine.
+
 Pops
 ----
 

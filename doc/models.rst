@@ -18,7 +18,7 @@ by cycle.
    * - ``python3 model/pmm_model.py sizing``
      - The record path traffic model at offered 3.0, 3.5 and 4.0 updates per cycle
    * - ``python3 -m unittest tests/model/test_pmm_model.py``
-     - 17 checks of the reference model against the interface rules
+     - 20 checks of the reference model against the interface rules
    * - ``make model``
      - Every Murphi model in ``model/``, each within 5 minutes on 2 threads
 
@@ -33,6 +33,14 @@ advance it with ``partial_render``, ``dispatch_macrotile`` and
 ``step_scenes``. ``read`` and ``write`` give the register port, and ``check``
 asserts that every page is in exactly one place and that the live-page counts
 match the records.
+
+A pop that is accepted at or before an engine's op 3, but whose page the
+engine takes after it, is made with ``pop(engine, carried=True)`` after the
+op 3 and before the ``step_scenes`` call that starts the next scene. Its page
+comes from the slot that the op 3 ends and goes on the engine's list of at
+most four carried pages. ``check`` counts a carried page as held by its
+engine, and a link and seal of increment 0 from that engine takes it off the
+list.
 
 Updates are applied at once and in call order. The model has no latency,
 credits, reset or clock crossing, and the 64-cycle save is one step. The free
@@ -53,6 +61,9 @@ The model settles these points, which the interface leaves open:
   and are applied in any order.
 * A partial render is dispatched when the tiles of its last pick have been
   queued.
+* A carried page that is returned to a macrotile at or above ``MACROTILES``
+  counts error ``owner`` and stays on the engine's list, as in the tiler
+  port, so a later return can still free it.
 
 Record path sizing
 ------------------
@@ -258,8 +269,9 @@ below zero, a push into a full free list. It also checks:
 
 It leaves out the 64-cycle save (a scene goes straight from binning to
 rendering), the push in flight (a freed page enters the free list at once),
-pending-tile counts, credits, resets and the register port. An engine seals
-with an increment of 1 only after a plain link. Rumur's liveness pass and a global
+pending-tile counts, credits, resets and the register port. An engine sends
+op 3 only with no pop waiting, so the model has no carried pages. An engine
+seals with an increment of 1 only after a plain link. Rumur's liveness pass and a global
 one-holder invariant were dropped because they took the run past 5 minutes,
 and the checks above are made at the transitions instead. The full run
 explores 7,537,639 states with 45,462,937 rules fired in 130 s on 2 threads
@@ -298,8 +310,13 @@ Each check was seen to fail on a model changed to break it:
        of its pages
    * - An engine sends op 3 holding a page
      - "macrotile dispatched while an engine holds an open page of it", 7 steps
-     - None at the block. The engine must seal or return its pages and have
-       no pop waiting before op 3
+     - None at the block for a page taken before op 3, which the engine must
+       seal or return first. The pages of pops accepted at or before op 3 can
+       be returned once the next scene starts (Backing-PMM interface, section
+       "Link channel"). Reference model only: engine 0 takes a page after its
+       op 3 and returns it with a link and seal of increment 0 in the next
+       scene, with no error, and its slot renders back to 4,096 free pages
+       and takes scene 2
 
 Record pipeline model
 ---------------------

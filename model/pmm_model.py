@@ -16,6 +16,7 @@ TILES = 64
 CORES = 8
 ENGINES = 2
 CREDITS = 4
+CARRIED_PAGES = 4
 LOW_WATER_RESET = 512
 ERROR_LIMIT = 255
 EVENT_MODULUS = 1 << 16
@@ -143,6 +144,7 @@ class Pmm:
         self.next_scene = 1
         self.trackers = [Tracker(macrotiles) for _ in range(SLOTS)]
         self.scene_done = [False] * ENGINES
+        self.carried = [[] for _ in range(ENGINES)]
 
         # Dispatch order and per-core sequence numbers
         self.dispatch_queue = collections.deque()
@@ -161,11 +163,19 @@ class Pmm:
         return self.bin_slot if self.state[self.bin_slot] == BINNING else None
 
     # Pops
-    def pop(self, engine):
+    def pop(self, engine, carried=False):
         """Return the page handed to a pop, or None when pop_ready is low."""
-        slot = self.binning()
-        if slot is None or self.scene_done[engine]:
-            return None
+        # A carried pop was accepted at or before the engine's op 3 and its page
+        # is taken after it, so call it between the op 3 and the next scene start.
+        # The page comes from the slot that the op 3 ends.
+        if carried:
+            if not self.scene_done[engine] or len(self.carried[engine]) == CARRIED_PAGES:
+                return None
+            slot = self.bin_slot
+        else:
+            slot = self.binning()
+            if slot is None or self.scene_done[engine]:
+                return None
         if not self.free[slot]:
             self.count_error("empty")
             if self.overflow_armed[slot]:
@@ -174,7 +184,10 @@ class Pmm:
                 self.events.append(("overflow", slot))
             return None
         self.overflow_armed[slot] = True
-        return self.free[slot].pop()
+        page = self.free[slot].pop()
+        if carried:
+            self.carried[engine].append(page)
+        return page
 
     def free_page(self, page):
         slot = slot_of(page)
@@ -210,7 +223,16 @@ class Pmm:
 
         page = fields["page"]
         record = self.records[page]
-        if slot_of(page) != slot or macrotile >= self.macrotiles:
+        first = fields["first"]
+
+        # Take back a carried page, which skips the slot check once
+        returned = (op == OP_LINK_SEAL and fields["increment"] == 0
+                    and macrotile < self.macrotiles and page in self.carried[engine])
+        if returned:
+            self.carried[engine].remove(page)
+            first = 0
+
+        if (slot_of(page) != slot and not returned) or macrotile >= self.macrotiles:
             self.count_error("owner")
             return True
         if record.sealed:
@@ -228,7 +250,7 @@ class Pmm:
         record.owner = macrotile
         if op == OP_LINK_SEAL:
             record.sealed = True
-        if fields["first"]:
+        if first:
             tracker.pending[macrotile] += 1
         if record.sealed and record.count == 0:
             self.free_page(page)
@@ -417,7 +439,7 @@ class Pmm:
                 assert slot_of(page) == slot
                 assert not self.records[page].owned, "free page %d owned" % page
                 place[page] = "free"
-        for page in held:
+        for page in list(held) + [p for pages in self.carried for p in pages]:
             assert page not in place, "held page %d is free" % page
             place[page] = "held"
         for page, record in enumerate(self.records):

@@ -97,8 +97,10 @@ module pmm_tiler_port #(
   // Response queues, head in entry 0
   logic [12:0]      response [2][DEPTH];
   logic [DEPTH-1:0] response_valid [2];
+  logic [DEPTH-1:0] response_carry [2];
   logic [DEPTH-1:0] response_kept [2];
   logic [DEPTH-1:0] response_next [2];
+  logic [1:0]       carried_taken;
 
   for (genvar e = 0; e < 2; e++) begin : g_response
     logic [12:0] arriving;
@@ -135,6 +137,22 @@ module pmm_tiler_port #(
       end
     end
 
+    // Mark pages popped at or before the engine's op 3
+    // A pop accepted at the op 3 edge arrives two edges later, and scene_start
+    // cannot come that soon, so closed_next still marks it.
+    always_ff @(posedge clk) begin
+      for (int i = 0; i < DEPTH; i++) begin
+        if (response_next[e][i] && !response_kept[e][i]) begin
+          response_carry[e][i] <= closed_next[e];
+        end else if (taken && i + 1 < DEPTH) begin
+          response_carry[e][i] <= response_carry[e][(i + 1) % DEPTH] || scene_done[e];
+        end else if (scene_done[e]) begin
+          response_carry[e][i] <= 1'b1;
+        end
+      end
+    end
+
+    assign carried_taken[e] = taken && (response_carry[e][0] || scene_done[e]);
     assign tiler_page_valid[e] = response_valid[e][0];
     assign tiler_page_id[13*e +: 13] = response[e][0];
   end
@@ -243,6 +261,62 @@ module pmm_tiler_port #(
   assign overflow_event = fe_overflow_valid;
   assign err_empty = fe_overflow_valid;
 
+  // Pages of a closed slot that each engine may still return
+  logic [12:0]      carried [2][DEPTH];
+  logic [DEPTH-1:0] carried_valid [2];
+  logic [DEPTH-1:0] carried_match [2];
+  logic [1:0]       carried_return;
+
+  for (genvar e = 0; e < 2; e++) begin : g_carried
+    logic [12:0]      returned;
+    logic [DEPTH-1:0] kept;
+    logic [DEPTH-1:0] slot_free;
+    logic             return_form;
+    logic             head_match;
+
+    assign returned = tiler_link_data[24*e + 2 +: 13];
+    assign return_form = tiler_link_data[24*e +: 2] == 2'd1 && tiler_link_data[24*e + 22 +: 2] == 2'd0
+                      && 7'(tiler_link_data[24*e + 15 +: 6]) < 7'(MACROTILES);
+
+    // Match a return of increment 0 against the pages held, and the one taken now
+    for (genvar i = 0; i < DEPTH; i++) begin : g_match
+      assign carried_match[e][i] = carried_valid[e][i] && carried[e][i] == returned;
+    end
+
+    assign head_match = carried_taken[e] && response[e][0] == returned;
+    assign carried_return[e] = return_form && (carried_match[e] != '0 || head_match);
+
+    // Enter a taken page in the lowest free entry, and drop a returned one
+    always_comb begin
+      kept = carried_valid[e];
+      if (link_accept[e] && return_form) begin
+        kept = carried_valid[e] & ~carried_match[e];
+      end
+      slot_free = ~kept & (kept + 1'b1);
+      if (link_accept[e] && return_form && head_match) begin
+        slot_free = '0;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (clear) begin
+        carried_valid[e] <= '0;
+      end else if (carried_taken[e]) begin
+        carried_valid[e] <= kept | slot_free;
+      end else begin
+        carried_valid[e] <= kept;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      for (int i = 0; i < DEPTH; i++) begin
+        if (carried_taken[e] && slot_free[i]) begin
+          carried[e][i] <= response[e][0];
+        end
+      end
+    end
+  end
+
   // Link queues, head in entry 0
   typedef struct packed {
     logic [1:0]  op;
@@ -277,7 +351,10 @@ module pmm_tiler_port #(
       incoming.first = tiler_link_data[24*e + 21];
       incoming.increment = tiler_link_data[24*e + 22 +: 2];
       in_range = 7'(incoming.macrotile) < 7'(MACROTILES);
-      if (!incoming.op[1]) begin
+      if (carried_return[e]) begin
+        incoming.first = 1'b0;
+        incoming.bad = 1'b0;
+      end else if (!incoming.op[1]) begin
         incoming.bad = incoming.page[12] != bin_slot || !in_range;
       end else begin
         incoming.bad = !incoming.op[0] && !in_range;

@@ -172,6 +172,98 @@ class Scenes(unittest.TestCase):
         self.assertGreater(pmm.partial_events, 2)
 
 
+class CarriedPages(unittest.TestCase):
+
+    def returned(self, pmm, engine, page, macrotile=1, first=0, op=pm.OP_LINK_SEAL, increment=0):
+        return pmm.link(engine, pm.link_word(op, page, macrotile, first, increment))
+
+    def test_page_taken_after_op_3_returns_to_its_slot(self):
+        pmm = pm.Pmm()
+        pmm.link(0, pm.link_word(pm.OP_SCENE_DONE))
+        page = pmm.pop(0, carried=True)
+        self.assertEqual(page, 0)
+        pmm.link(1, pm.link_word(pm.OP_SCENE_DONE))
+        pmm.step_scenes()
+        self.assertEqual(pmm.state, [pm.RENDERING, pm.BINNING])
+        pmm.check()
+
+        # Return it in scene 1 with first set, which the block ignores
+        self.assertTrue(self.returned(pmm, 0, page, first=1))
+        self.assertEqual(sum(pmm.errors.values()), 0)
+        self.assertEqual(pmm.trackers[1].pending[1], 0)
+        self.assertEqual(pmm.carried, [[], []])
+
+        # Render slot 0, then end scene 1
+        while pmm.dispatch_macrotile():
+            pass
+        pmm.step_scenes()
+        self.assertEqual(pmm.state[0], pm.IDLE)
+        self.assertEqual(pmm.free_count(0), 4096)
+        for engine in range(pm.ENGINES):
+            pmm.link(engine, pm.link_word(pm.OP_SCENE_DONE))
+        pmm.step_scenes()
+        self.assertEqual(pmm.binning(), 0)
+        self.assertEqual(pmm.scene, [2, 1])
+        pmm.check()
+
+    def test_four_pages_for_each_engine(self):
+        pmm = pm.Pmm()
+        for engine in range(pm.ENGINES):
+            pmm.link(engine, pm.link_word(pm.OP_SCENE_DONE))
+            pages = [pmm.pop(engine, carried=True) for _ in range(5)]
+            self.assertIsNone(pages[-1])
+        self.assertEqual(pmm.carried, [[0, 1, 2, 3], [4, 5, 6, 7]])
+        self.assertEqual(pmm.free_count(0), 4088)
+        pmm.check()
+
+        # Return them in scene 1 to the first and last macrotiles
+        pmm.step_scenes()
+        for engine, pages in enumerate([list(p) for p in pmm.carried]):
+            for page in pages:
+                self.assertTrue(self.returned(pmm, engine, page, 63 * (page % 2)))
+        self.assertEqual(sum(pmm.errors.values()), 0)
+        self.assertEqual(pmm.carried, [[], []])
+        self.assertEqual(pmm.free_count(0), 4096)
+        self.assertEqual(pmm.free_count(1), 4096)
+        pmm.check()
+
+    def test_only_a_carried_page_skips_the_slot_check(self):
+        pmm = pm.Pmm(macrotiles=48)
+        pmm.link(0, pm.link_word(pm.OP_SCENE_DONE))
+        page = pmm.pop(0, carried=True)
+        lost = pmm.pop(0, carried=True)
+        pmm.link(1, pm.link_word(pm.OP_SCENE_DONE))
+        pmm.step_scenes()
+
+        # Count owner on every other link of a slot 0 page
+        self.returned(pmm, 1, page)
+        self.returned(pmm, 0, 5)
+        self.returned(pmm, 0, page, increment=1)
+        self.returned(pmm, 0, page, op=pm.OP_LINK)
+        self.assertEqual(pmm.errors["owner"], 4)
+        self.assertEqual(pmm.carried[0], [page, lost])
+
+        # Accept the return once
+        self.returned(pmm, 0, page)
+        self.assertEqual(pmm.errors["owner"], 4)
+        self.assertEqual(pmm.free_count(0), 4095)
+        self.returned(pmm, 0, page)
+        self.assertEqual(pmm.errors["owner"], 5)
+        self.assertEqual(pmm.errors["full"], 0)
+        self.assertEqual(pmm.free_count(0), 4095)
+        pmm.check()
+
+        # Keep a page returned beyond MACROTILES on the list until a good return
+        self.returned(pmm, 0, lost, macrotile=48)
+        self.assertEqual(pmm.errors["owner"], 6)
+        self.assertEqual(pmm.carried[0], [lost])
+        self.assertEqual(pmm.free_count(0), 4095)
+        self.returned(pmm, 0, lost, macrotile=47)
+        self.assertEqual(pmm.errors["owner"], 6)
+        self.assertEqual(pmm.carried[0], [])
+        self.assertEqual(pmm.free_count(0), 4096)
+
+
 class Registers(unittest.TestCase):
 
     def test_read_and_clear(self):
