@@ -645,6 +645,12 @@ four-state reset simulation finds no unknown control output after reset
        within 3 ``cfg_clk`` cycles. The core keeps running and its
        registers keep their values.
      - Nothing to wait for
+   * - Both together, at power-up among other times
+     - As each alone
+     - As for ``rst_n``. Release ``rst_n`` at least 50 ns after
+       ``cfg_rst_n`` has fallen (Backing-PMM interface, section "Resets"),
+       or a register request from before the resets, at power-up one that
+       no host made, can take effect after them.
 
 After either reset has ended, you may raise ``reg_req`` in the first
 ``cfg_clk`` cycle.
@@ -659,7 +665,8 @@ would later retire or link a page that the block has handed out again.
 A register access that ``rst_n`` interrupts is either answered with
 ``reg_error`` and zero data after the reset, if the core had taken it, or
 completed normally after the reset. It is never performed twice. A write
-that ``cfg_rst_n`` interrupts may or may not take effect.
+that ``cfg_rst_n`` interrupts may or may not take effect, and it can take
+effect twice if ``reg_req`` is still high when the reset ends.
 
 Register port
 -------------

@@ -540,11 +540,15 @@ Resets
 ------
 
 Both resets are active low and asynchronous at the pins. Each is
-synchronized into its own domain in assertion and in release. Hold ``rst_n``
-low for at least 40 ns and ``cfg_rst_n`` low for at least 40 ns (4 ``cfg_clk``
-cycles), with both clocks running. The raster cores' dispatch receivers and
-retire senders, and the tiling engines' pop, link and page state, are reset
-by the same ``rst_n``.
+synchronized into its own domain in assertion and in release. The raster
+cores' dispatch receivers and retire senders, and the tiling engines' pop,
+link and page state, are reset by the same ``rst_n``. Hold ``rst_n`` low for
+at least 40 ns and ``cfg_rst_n`` low for at least 40 ns (4 ``cfg_clk``
+cycles), with both clocks running. When you apply both resets together, at
+power-up among other times, ``rst_n`` must also rise at least 50 ns after
+``cfg_rst_n`` has fallen. Otherwise a register request from before the resets
+can still reach the core when its reset ends and take effect, and at
+power-up that can be a request that no host made.
 
 ``rst_n`` alone returns every ``clk`` register to its reset value. Within 3
 edges of ``rst_n`` falling, every ready and valid output is low, and no
@@ -559,13 +563,14 @@ core had already taken it, it is acknowledged with ``reg_error`` high and
 zero read data after the reset has ended. Otherwise it waits and completes
 normally after the reset, and a write then takes effect. The core has taken
 every request raised 20 ns or more before ``rst_n`` falls, and none raised
-after ``rst_n`` falls. Between the two either outcome can occur. No access is
-ever performed twice.
+after ``rst_n`` falls. Between the two either outcome can occur. ``rst_n``
+never makes an access take effect twice.
 
 ``cfg_rst_n`` alone clears the configuration side of the register port.
 ``reg_ack`` falls within 3 ``cfg_clk`` cycles. A write that ``cfg_rst_n``
-interrupts may or may not take effect. The core keeps running and its
-registers keep their values.
+interrupts may or may not take effect. A request that is still high when
+``cfg_rst_n`` ends is taken as a new access, so an interrupted write can take
+effect twice. The core keeps running and its registers keep their values.
 
 After either reset has ended, you may raise ``reg_req`` in the first
 ``cfg_clk`` cycle, and the access completes normally.

@@ -151,7 +151,10 @@ Minimum reset lengths
 ---------------------
 
 You must hold each reset low for at least 40 ns with both clocks running.
-The lengths that the logic needs are derived below, and 40 ns covers both.
+When you apply both resets together, as at power-up, ``rst_n`` must also
+rise at least 50 ns after ``cfg_rst_n`` has fallen. The lengths and the order
+that the logic needs are derived below. 40 ns covers both lengths, and 50 ns
+leaves six ``clk`` periods of margin on the order.
 
 ``cfg_rst_n``
     The first ``cfg_clk`` edge after the pin falls may be lost to
@@ -173,6 +176,21 @@ The lengths that the logic needs are derived below, and 40 ns covers both.
     bound (11.25 ns) after its last sample of the done level. ``rst`` must
     therefore last more than 11.25 ns. A pin held low for 40 ns keeps
     ``rst`` high for at least 31 cycles (38.75 ns).
+
+``rst_n`` after ``cfg_rst_n``
+    Because ``taken`` has no reset, the core side issues any request level
+    that it finds high when its reset ends. It cannot tell a level left from
+    power-up, with fields that no host wrote, from a request that waited
+    across a core reset, so the configuration side must have dropped the
+    level first. ``cfg_reset`` samples the fall cleanly at most 10 ns after
+    it, and its ``rst`` clears the request level three edges later, at most
+    40 ns after the fall. The level reaches ``request_sync`` within the
+    crossing bound (1.25 ns), and the core side sees it low after at most
+    three ``clk`` edges (3.75 ns), so at most 45 ns after the fall. The core
+    side's reset ends at the third ``clk`` edge after ``rst_n`` rises at the
+    earliest, more than 2.5 ns after the rise, and it issues only a level
+    that it still sees high after that edge. ``rst_n`` must therefore rise at least 42.5 ns
+    after ``cfg_rst_n`` falls.
 
 The bridge relies on ``cfg_clk`` being slower than three ``clk`` periods,
 which the clock plan holds by a factor of 2.7.
