@@ -174,7 +174,8 @@ Bus ports carry one field per engine or core. Engine ``e`` uses bits
      - out
      - 24
      - clk
-     - Picked macrotiles, 6 bits each, first pick in bits 5 to 0
+     - Picked macrotiles, 6 bits each, first pick in bits 5 to 0, zero
+       above the count
    * - ``fe_overflow_valid``
      - out
      - 1
@@ -230,7 +231,8 @@ Link channel
 ------------
 
 A tiling engine sends links, seals and end-of-binning notices on its link
-channel, one word per transfer.
+channel, one word per transfer. It holds ``tiler_link_valid`` and its word
+stable until the link is accepted.
 
 .. list-table::
    :header-rows: 1
@@ -297,7 +299,8 @@ next scene's slot.
 Pops
 ----
 
-An engine requests a page with ``tiler_pop_valid``. A pop accepted at edge
+An engine requests a page with ``tiler_pop_valid``, and may lower it again
+before the pop is accepted. A pop accepted at edge
 ``t`` returns its page ID with ``tiler_page_valid`` high at edge ``t+2`` or
 ``t+3``, provided that the engine's earlier responses have been taken. The
 pop latency is therefore at most 3 cycles, against the limit of 4. Responses of one engine come in the order of its pops, and each
@@ -368,25 +371,29 @@ pending-tile count falls by the number of bits set in ``done``. A pending
 count that would fall below zero stays at zero and counts error ``tiles``.
 When several retires of one macrotile together take its pending count below
 zero, the number of ``tiles`` errors counted lies between one and the number
-of those retires. If
-the count reaches zero, the live-page count falls by 1, and a sealed page is
-freed.
+of those retires. Retires count as together when they are accepted within
+one cycle of each other while their slot is binning, or within 200 cycles of
+each other once its binning has ended. If the count reaches zero, the
+live-page count falls by 1, and a sealed page is freed.
 
 A core holds ``raster_retire_valid`` and its data stable until
 ``raster_retire_ready`` is high. ``raster_retire_ready`` is never high in two
 consecutive cycles of one channel, so each channel accepts at most one retire
 every second cycle. The block raises ``raster_retire_ready`` only when the
-retire can meet the retire-to-push limit, so a retire may wait several cycles.
+retire can meet the retire-to-push limit. Once the initial fill has ended, a
+retire is accepted within 40 cycles of being presented.
 
 Order of updates to one page
 ----------------------------
 
 Updates to one record are applied one at a time, each to the record as the
 previous one left it. Updates of one page from one channel are applied in
-the order in which they were accepted. A retire is applied within 3 cycles of its
-acceptance. A link can wait behind earlier links of its engine for any
-number of cycles, so the order between a link and a retire of one page, or
-between links of the two engines to one page, is free unless the sender has
+the order in which they were accepted. Retires of one page are applied in
+the order in which they were accepted, whatever their channels. A retire is
+applied within 4 cycles of its acceptance, and a link within 300 cycles of
+its acceptance. Between a link and a retire of one page, or between links of
+the two engines to one page, the order is free unless the later one is
+accepted after that time has passed for the earlier one, or the sender has
 seen the earlier one take effect. Updates to different records of one word
 (pages that differ only in bits 4 and 3) never affect each other.
 
@@ -459,9 +466,12 @@ is still being dispatched, the block ranks the macrotiles that are fully
 binned, not yet dispatched and hold at least one live page. It takes the four
 with the most live pages, the lower number first among equal counts, or all
 of them if there are fewer. It sends a partial-render event with them in rank
-order, marks them dispatched and dispatches their tiles with ``partial`` set.
-When that dispatch has ended and the count is still at or below the mark,
-it ranks again.
+order, marks them dispatched and dispatches their tiles in rank order with
+``partial`` set. When that dispatch has ended and the count is still at or
+below the mark, it ranks again. Up to six macrotiles of a rendering slot that
+the block has already taken (four queued, one being written and one waiting
+for the dispatcher) can begin to reach the cores after the event, ahead of
+the picks.
 
 A macrotile's counts are taken while links and retires go on, so a pick may
 differ from the counts that you compute at the same edge by the updates
@@ -480,7 +490,8 @@ raise ``reg_req`` again only after ``reg_ack`` is low. An access takes about 8
 
 An access to an address that is not in the table, not a multiple of 4, or a
 write to a read-only register, is acknowledged with ``reg_error`` high and has
-no effect. ``reg_rdata`` is zero with ``reg_error`` and after a write.
+no effect. A write to ``ERRORS_A`` or ``ERRORS_B`` is acknowledged without
+``reg_error``. ``reg_rdata`` is zero with ``reg_error`` and after a write.
 
 .. list-table::
    :header-rows: 1
@@ -498,8 +509,10 @@ no effect. ``reg_rdata`` is zero with ``reg_error`` and after a write.
      - RO
      - [0] initial fill done, [1] a slot is binning, [2] binning slot,
        [3] slot 0 rendering, [4] slot 1 rendering, [5] counts being saved,
-       [6] partial render in progress, [31:16] scene number of the binning
-       slot
+       [6] a ranking is running or tiles of a partial render are still to
+       be sent, [31:16] scene number of the binning slot. While no slot is
+       binning, [2] and [31:16] give the slot that binned last and its scene
+       (slot 0 and scene 0 after reset).
    * - 0x008
      - ``LOW_WATER``
      - RW
@@ -529,12 +542,15 @@ no effect. ``reg_rdata`` is zero with ``reg_error`` and after a write.
        tiles, [26] marked by engine 0, [27] marked by engine 1,
        [28] dispatched
 
-Error counters saturate at 255. A write of any value to ``ERRORS_A`` or
-``ERRORS_B`` clears the four counters of that register. Errors are counted
-when the update is applied, so a count can lag the accepting edge by a few
-cycles. Error ``full`` counts a page freed into a slot whose free list already
-holds 4,096 pages, which only a duplicated page can cause. ``MACROTILE[m]``
-exists for m below ``MACROTILES``. During a save its values are undefined.
+Bits that the table does not name read as zero. Error counters saturate at
+255. A write of any value to ``ERRORS_A`` or ``ERRORS_B`` clears the four
+counters of that register. Errors are counted when the update is applied, so
+a count can lag the accepting edge by a few cycles, or for a link by up to
+the time given in section "Order of updates to one page". Error ``full``
+counts a page freed into a slot whose free list already holds 4,096 pages,
+which only a duplicated page can cause. ``MACROTILE[m]`` exists for m below
+``MACROTILES``. While no slot is binning, and during a save, its values are
+undefined.
 
 Resets
 ------

@@ -176,6 +176,41 @@ accepts no retire for that bank. At most one admitted retire is then still in
 flight, after which the link issues (a drain frees a victim within one cycle).
 So links keep a share of every bank under any retire load.
 
+Waits at the ports
+------------------
+
+A head link entry issues within 8 cycles of reaching the head. It can be
+blocked for 3 cycles before the hold, by the three retires admitted up to
+then for 2 cycles each (offered, then waiting), and for one more cycle until
+a drain frees a victim. A hold therefore lasts at most 5 cycles, and the next
+head cannot raise it again for 3 cycles, in which the bank admits two
+retires. While retires wait for a bank, its grants are at most 7 cycles
+apart, and a gap of more than 2 is followed by one of 2. Its round robin
+reaches a waiting channel by the eighth grant. A retire presented at edge
+``t`` is requested from the cycle after ``t``, so its grant is registered by
+edge ``t+36`` (four gaps of 7 and four of 2) and it is accepted by edge
+``t+37``. The interface gives 40 cycles.
+
+A link can wait at every stage behind earlier updates:
+
+* A bank takes some link within 14 cycles of any cycle in which one is
+  offered. A full queue issues its head within 8 cycles, and the link count
+  falls within 13, because an issued entry is applied 2 cycles later and an
+  effect leaves at one of any 3 edges (at most two retires are applied back
+  to back). The other engine can take the bank once first, so a link at the
+  head of its crossbar buffer is taken within 28 cycles.
+* In the bank a link waits behind at most 3 entries and is applied within
+  34 cycles, and its effect leaves within 17 more, because retires are
+  applied at no more than 9 of any 17 edges.
+* An op 2 leaves the engine's link queue 3 cycles after the effect of the
+  last earlier link of its engine has left, and the link behind it enters
+  the crossbar buffer one cycle later.
+
+The worst case is a link with two links ahead of it in its engine's crossbar
+buffer and an op 2, a link and an op 2 ahead of it in its engine's link
+queue. It is applied within 2 x 28 + 54 + 29 + 54 + 29 + 34 = 256 cycles of
+its acceptance, and the interface gives 300.
+
 Timing
 ------
 

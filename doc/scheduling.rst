@@ -187,9 +187,16 @@ zero and sends one ``tiles`` error. A saturated accumulator counts as larger
 than any count. Every drain that goes below zero holds at least one retire
 that found the count too small, so when several retires of one macrotile
 together take its count below zero, the tracker counts between one and the
-number of those retires, as the interface allows. Drain errors wait in a
-counter of up to 15 and leave one per cycle, on the ``err_tiles`` bit of a
-bank that subtracts nothing from the binning table in that cycle.
+number of those retires, as the interface allows. A drain holds the
+decrements that reached its accumulator since it was last taken. A nonzero
+accumulator is taken within 128 cycles while the slot renders, up to 64
+cycles of save can come before that, and the banks spread retires by one
+cycle, so the retires of one drain were accepted at most 193 cycles apart.
+In the binning table only retires applied at the same edge, accepted at most
+one cycle apart, are summed together. The interface gives 200 cycles for the
+first and one cycle for the second. Drain errors wait in a counter of up to
+15 and leave one per cycle, on the ``err_tiles`` bit of a bank that subtracts
+nothing from the binning table in that cycle.
 
 Traffic outside these rules loses no legal count. More decrements than
 pending tiles are counted as errors, and the count stays at zero. An
