@@ -61,6 +61,7 @@
       "+test=partial",
       "+test=scenes +seed=1",
       "+test=scenes +seed=2",
+      "+test=end_pops",
       "+test=credits",
       "+test=banks",
       "+test=picks",

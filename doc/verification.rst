@@ -39,6 +39,9 @@ engine sets ``first`` on exactly one link per tile of its list. In streaming
 runs each link names a random tile, ``first`` is set on the engine's first
 link to that tile, and the done bit rides on the last retire of the page that
 carried it.
+An engine returns every page that it takes at or after its scene-binned word,
+from a pop accepted at or before that word, with a link and seal of increment
+0 as soon as its link channel is ready again.
 
 Eight raster-core models each have a receive buffer of four tiles. A core
 works through its buffer in order, retires the references of each tile on
@@ -194,6 +197,24 @@ Runs
        the dispatch words and ``STATUS``. Pop requests that wait across the
        scene switch are served from the next slot, and at least one must
        occur.
+   * - ``+test=end_pops``
+     - Six scenes in alternating slots. Each engine ends a scene with a pop
+       accepted at the edge of its op 3, with a pop accepted one edge
+       before it, and with four pops back to back while it holds
+       ``tiler_page_ready`` low. Of its four pages, engine 0 takes the first
+       at the op 3 edge while two pops are still in flight. Engine 1 takes
+       none until the next scene has opened, and returns each at the edge
+       that takes it. The returns are links and seals of increment 0, some
+       with ``first`` set.
+     - Every page taken at or after its engine's op 3 comes back without an
+       error, ``FREE_COUNT`` shows 4,096 pages in the slot once its render
+       has ended, and each next scene opens in the other slot.
+       ``MACROTILE[m]`` shows no pending tile from a return with ``first``
+       set. Error ``owner`` is counted for such a link and seal of a counted
+       page of the rendering slot, and for a carried page sent as a link,
+       with increment 1, by the other engine, to a macrotile at or above
+       ``MACROTILES`` or a second time. A page taken one edge before the op
+       3 also counts ``owner`` and leaves its slot at 4,095 pages.
    * - ``+test=credits``
      - Two scenes that link nothing, with cores held at random and core 5
        starved for 2,000 cycles. Three extra credits per core at the start.
@@ -279,16 +300,20 @@ A few rules leave a window that the testbench has to choose. They are:
   while ``rst_n`` is low fails for a request raised after the fall, and an
   acknowledge with ``reg_error`` fails before ``rst_n`` has risen.
 * Tile-done retires meet on one macrotile when they are accepted less than
-  32 cycles apart, the window in which the specification lets the tracker's
-  counts lag the ports.
+  32 cycles apart. The specification counts retires as together within one
+  cycle while their slot is binning and within 200 cycles once its binning
+  has ended. The testbench's window is therefore wider than the first, so
+  while a slot is binning it accepts error counts that the specification
+  does not allow, and narrower than the second, which the runs have not
+  needed.
 * Register bits that the register table does not name read as zero.
 * A partial-render event may come in the same edge as its first tile.
 * Credits above four are sent only while no tile can be in flight, since the
   order of a spent and a returned credit in one edge is not fixed.
-* "A link can wait behind earlier links of its engine" is read as the only
-  unbounded wait of a link. The specification gives links no latency, so
-  the testbench allows 256 edges at the port, far above the few edges that
-  an engine's own queue explains.
+* The specification bounds when a link is applied (300 cycles after its
+  acceptance), not when it is accepted. The testbench allows 256 edges for
+  acceptance at the port, far above the few edges that an engine's own
+  queue explains, and does not measure the 300-cycle bound.
 * A partial render is still being dispatched until its last tile has been
   sent to its core, so a tile held in a queue for want of a credit
   holds off the next ranking.

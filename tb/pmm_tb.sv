@@ -34,6 +34,7 @@ module pmm_tb;
   localparam int POP_ALWAYS = 1;
   localparam int POP_BUDGET = 2;
   localparam int POP_DEMAND = 3;
+  localparam int POP_COUNT = 4;
 
   // Engine commands
   localparam int CMD_LINKS = 1;
@@ -222,11 +223,14 @@ module pmm_tb;
   int resp_mode [2];
   int pop_edges [2][$];
   int pop_slots [2][$];
+  int pop_ends [2][$];
   bit head_seen [2];
   bit page_hold_valid [2];
   int page_hold_id [2];
   bit pop_acc_now [2];
   int pop_budget_left = 0;
+  int pop_quota [2];
+  bit page_stall [2];
   int held [2][$];
   logic [63:0] cmd_q [2][$];
   int gen_page [2];
@@ -244,6 +248,17 @@ module pmm_tb;
   bit pop_latency_check = 1'b1;
   int pops_total = 0;
   int links_total = 0;
+
+  // Pages that reach an engine after its scene-binned word, and its return of them
+  int op3_count [2];
+  int op3_edge [2];
+  int pop_log [2][$];
+  int take_log [2][$];
+  int carried [2][$];
+  int carried_total [2];
+  bit carry_back [2];
+  int carry_mt [2];
+  int carry_first [2];
 
   // Raster cores
   logic [31:0] ret_q [8][$];
@@ -424,6 +439,18 @@ module pmm_tb;
     for (int e = 0; e < 2; e++) begin
       pop_edges[e].delete();
       pop_slots[e].delete();
+      pop_ends[e].delete();
+      pop_quota[e] = 0;
+      page_stall[e] = 1'b0;
+      op3_count[e] = 0;
+      op3_edge[e] = -1;
+      pop_log[e].delete();
+      take_log[e].delete();
+      carried[e].delete();
+      carried_total[e] = 0;
+      carry_back[e] = 1'b1;
+      carry_mt[e] = 0;
+      carry_first[e] = 0;
       head_seen[e] = 1'b0;
       page_hold_valid[e] = 1'b0;
       pop_acc_now[e] = 1'b0;
@@ -581,6 +608,17 @@ module pmm_tb;
     return value;
   endfunction
 
+  // Drop a page from the engine's list of pages taken after its scene-binned word
+  function automatic bit take_carried(int engine, int page);
+    foreach (carried[engine][i]) begin
+      if (carried[engine][i] == page) begin
+        carried[engine].delete(i);
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
   function automatic void apply_link(int engine, logic [23:0] w, int meta);
     int op = int'(w[1:0]);
     int page = int'(w[14:2]);
@@ -588,10 +626,12 @@ module pmm_tb;
     int first = int'(w[21]);
     int increment = int'(w[23:22]);
     bit was_owned;
+    bit returned;
     if (op >= 2)
       return;
+    returned = op == 1 && increment == 0 && mt < macrotiles && take_carried(engine, page);
     was_owned = owned(page);
-    if ((page >> 12) != bin_slot || mt >= macrotiles) begin
+    if ((!returned && (page >> 12) != bin_slot) || mt >= macrotiles) begin
       count_error(E_OWNER);
       return;
     end
@@ -611,7 +651,7 @@ module pmm_tb;
     rec_owner[page] = mt;
     if (op == 1)
       rec_sealed[page] = 1'b1;
-    if (first != 0)
+    if (first != 0 && !returned)
       mt_pending[bin_slot][mt]++;
     page_engine[page] = engine;
     if ((meta & META_TILE) != 0 && increment > 0)
@@ -886,6 +926,9 @@ module pmm_tb;
         mt_mark_edge[bin_slot][mt] = now;
       end
     end else begin
+      op3_count[e]++;
+      op3_edge[e] = now;
+
       // Scene binned marks every macrotile for this engine
       for (int m = 0; m < macrotiles; m++) begin
         if (!mt_mark[bin_slot][m][e]) begin
@@ -899,11 +942,24 @@ module pmm_tb;
     end
   endfunction
 
+  // A page popped at or before the engine's op 3 and taken at or after it goes back with a link and seal of increment 0
+  function automatic void carry_page(int e, int page);
+    carried[e].push_back(page);
+    carried_total[e]++;
+    $display("[tb] %0t ns: engine %0d takes page 0x%04x of slot %0d after its scene-binned word", $realtime, e, page,
+             page >> 12);
+    if (carry_back[e]) begin
+      link_q[e].push_back(link_word(1, page, carry_mt[e], carry_first[e], 0));
+      link_meta_q[e].push_back(0);
+    end
+  endfunction
+
   function automatic void monitor_engine(int e);
     int outstanding = pop_edges[e].size();
     bit pop_acc = tiler_pop_valid[e] && tiler_pop_ready[e];
     bit take = tiler_page_valid[e] && tiler_page_ready[e];
     int id = int'(tiler_page_id[13 * e +: 13]);
+    bit op3_now = tiler_link_valid[e] && tiler_link_ready[e] && tiler_link_data[24 * e +: 2] == 2'd3;
     pop_acc_now[e] = pop_acc;
 
     // A link waits only behind its own engine's links, so the other engine never starves it
@@ -945,9 +1001,14 @@ module pmm_tb;
       end
     end
     if (take && outstanding > 0) begin
+      int ends_before = pop_ends[e].pop_front();
       take_page(e, id, pop_edges[e].pop_front(), pop_slots[e].pop_front());
+      take_log[e].push_back(now);
       head_seen[e] = 1'b0;
-      case (resp_mode[e])
+      // An op 3 accepted at this edge is applied below, after the take
+      if (ends_before < op3_count[e] + (op3_now ? 1 : 0))
+        carry_page(e, id);
+      else case (resp_mode[e])
         STREAM: begin
           int mt = below(macrotiles);
           int index = mt * 64 + below(64);
@@ -980,6 +1041,10 @@ module pmm_tb;
         fail($sformatf("engine %0d pop accepted with four responses untaken", e));
       pop_edges[e].push_back(now);
       pop_slots[e].push_back(bin_slot);
+      pop_ends[e].push_back(op3_count[e]);
+      pop_log[e].push_back(now);
+      if (pop_mode[e] == POP_COUNT)
+        pop_quota[e]--;
       overflow_armed = 1'b1;
       pops_total++;
       if (window_on)
@@ -1332,6 +1397,7 @@ module pmm_tb;
             committed++;
         end
         POP_DEMAND: decision[e] = held[e].size() + pop_edges[e].size() < scene_demand(e);
+        POP_COUNT: decision[e] = pop_quota[e] > 0;
         default: decision[e] = 1'b0;
       endcase
     end
@@ -1353,7 +1419,10 @@ module pmm_tb;
     pop_valid_next = pop_decision();
     for (int e = 0; e < 2; e++) begin
       run_command(e);
-      page_ready_next[e] = page_ready_random ? below(3) != 0 : 1'b1;
+      if (page_stall[e])
+        page_ready_next[e] = 1'b0;
+      else
+        page_ready_next[e] = page_ready_random ? below(3) != 0 : 1'b1;
 
       if (!link_cur_valid[e] && link_q[e].size() > 0) begin
         link_cur_word[e] = link_q[e].pop_front();
@@ -2734,6 +2803,318 @@ module pmm_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Pops that meet a scene-binned word
+
+  // Bin a few macrotiles with both engines, so that the render has pages to retire
+  task automatic bin_a_little(input int base, input string what);
+    for (int e = 0; e < 2; e++) begin
+      for (int m = base; m < base + 4; m++)
+        bin_pages(e, m, 1 + (m + e) % 2);
+      pop_mode[e] = POP_DEMAND;
+    end
+    wait_idle(40, what);
+    for (int e = 0; e < 2; e++)
+      pop_mode[e] = POP_OFF;
+  endtask
+
+  // Drive a scene end step by step from one falling edge. At step pop_at[e] engine e starts
+  // pops[e] pops, at step op3_at[e] it offers op 3 and at step release_at[e] it raises
+  // tiler_page_ready. What is set at step k is sampled at edge k + 1.
+  task automatic end_scene_steps(input int pops [2], input int pop_at [2], input int op3_at [2],
+                                 input int release_at [2], input string what);
+    int last = 0;
+    int ends [2];
+    int count = 0;
+
+    for (int e = 0; e < 2; e++) begin
+      ends[e] = op3_count[e];
+      pop_log[e].delete();
+      take_log[e].delete();
+      if (pop_at[e] > last)
+        last = pop_at[e];
+      if (op3_at[e] > last)
+        last = op3_at[e];
+      if (release_at[e] > last)
+        last = release_at[e];
+    end
+
+    @(negedge clk);
+    for (int k = 0; k <= last; k++) begin
+      for (int e = 0; e < 2; e++) begin
+        if (k == pop_at[e] && pops[e] > 0) begin
+          pop_quota[e] = pops[e];
+          pop_mode[e] = POP_COUNT;
+        end
+        if (k == op3_at[e])
+          push_link(e, 3, 0, 0, 0, 0);
+        if (k == release_at[e])
+          page_stall[e] = 1'b0;
+      end
+      if (k < last)
+        @(negedge clk);
+    end
+
+    // Wait for both op 3s and for the takes of engines that do not stall
+    while ((op3_count[0] == ends[0] || op3_count[1] == ends[1]) && count < 400) begin
+      @(negedge clk);
+      count++;
+    end
+    cycles(8);
+    for (int e = 0; e < 2; e++)
+      pop_mode[e] = POP_OFF;
+    if (count == 400) begin
+      fail($sformatf("%s: op 3 not accepted (engine 0 %0d, engine 1 %0d)", what, op3_count[0] - ends[0], op3_count[1] - ends[1]));
+      return;
+    end
+
+    // Confirm that the pops and takes met the op 3 where intended
+    for (int e = 0; e < 2; e++) begin
+      string offsets = "";
+      if (pop_log[e].size() != pops[e])
+        fail($sformatf("stimulus: %s: engine %0d made %0d pops, intended %0d", what, e, pop_log[e].size(), pops[e]));
+      foreach (pop_log[e][i]) begin
+        offsets = {offsets, $sformatf(" %0d", pop_log[e][i] - op3_edge[e])};
+        if (pop_log[e][i] - op3_edge[e] != pop_at[e] + i - op3_at[e])
+          fail($sformatf("stimulus: %s: engine %0d pop %0d accepted %0d edges from its op 3, intended %0d", what, e, i,
+                         pop_log[e][i] - op3_edge[e], pop_at[e] + i - op3_at[e]));
+      end
+      if (release_at[e] >= 0 && pops[e] > 0) begin
+        if (take_log[e].size() == 0)
+          fail($sformatf("stimulus: %s: engine %0d took no page", what, e));
+        else if (take_log[e][0] - op3_edge[e] != release_at[e] - op3_at[e])
+          fail($sformatf("stimulus: %s: engine %0d took its first page %0d edges from its op 3, intended %0d", what, e,
+                         take_log[e][0] - op3_edge[e], release_at[e] - op3_at[e]));
+      end
+      $display("[tb] %0t ns: %s: engine %0d op 3 at edge %0d, pops at%s%s", $realtime, what, e, op3_edge[e],
+               pops[e] > 0 ? offsets : " none", pops[e] > 0 ? " edges from it" : "");
+    end
+  endtask
+
+  // Take each queued page and return it at the same edge, with first set
+  task automatic return_at_take(input int e, input int pages, input int mt);
+    int returned = 0;
+    int count = 0;
+    carry_back[e] = 1'b0;
+    while (returned < pages && count < 200) begin
+      @(negedge clk);
+      count++;
+      // Both are registered outputs, so their values now are the ones sampled at the next edge
+      if (tiler_page_valid[e] && tiler_link_ready[e] && !link_cur_valid[e] && link_q[e].size() == 0) begin
+        tiler_page_ready[e] = 1'b1;
+        tiler_link_valid[e] = 1'b1;
+        tiler_link_data[24 * e +: 24] = link_word(1, int'(tiler_page_id[13 * e +: 13]), mt, 1, 0);
+        link_cur_meta[e] = 0;
+        returned++;
+      end
+    end
+    @(negedge clk);
+    page_stall[e] = 1'b0;
+    carry_back[e] = 1'b1;
+    if (returned < pages)
+      fail($sformatf("engine %0d returned %0d of %0d pages at their take", e, returned, pages));
+  endtask
+
+  task automatic expect_carried(input int e, input int earlier, input int pages, input string what);
+    if (carried_total[e] - earlier != pages)
+      fail($sformatf("stimulus: %s: engine %0d took %0d pages after its op 3, intended %0d", what, e,
+                     carried_total[e] - earlier, pages));
+  endtask
+
+  // Wait for the render of slot s and read its 4,096 free pages
+  task automatic expect_slot_idle(input int s, input string what);
+    wait_render(s, what);
+    wait_cores(what);
+    cycles(40);
+    expect_reg(A_FREE_COUNT, 32'(SLOT_PAGES) << (16 * s), 32'h1fff << (16 * s), $sformatf("%s, slot %0d idle,", what, s));
+    check_counters(what);
+    check_status(what);
+  endtask
+
+  task automatic wait_tiles(input int s, input string what);
+    int count = 0;
+    while (slot_tiles[s] != macrotiles * 64) begin
+      @(negedge clk);
+      count++;
+      if (count == 60000) begin
+        fail($sformatf("%s: slot %0d dispatched %0d tiles of %0d", what, s, slot_tiles[s], macrotiles * 64));
+        break;
+      end
+    end
+  endtask
+
+  // Read the error counters only, while the other slot's render still moves FREE_COUNT
+  task automatic check_errors(input string what);
+    expect_reg(A_ERRORS_A, model_errors_a(), 32'hffff_ffff, {what, " ERRORS_A"});
+    check_errors_b(what);
+  endtask
+
+  task automatic test_end_pops();
+    int carried_before [2];
+    int pages [$];
+    int hold_page;
+    int kept_page;
+    power_up();
+    set_cores(0, 2);
+
+    phase("scene 0: bin macrotiles 0 to 3, engine 0 pops four pages and returns them to macrotile 1");
+    bin_a_little(0, "scene 0 binning");
+    pop_quota[0] = 4;
+    pop_mode[0] = POP_COUNT;
+    wait_held(0, 4, "four pops");
+    pop_mode[0] = POP_OFF;
+    while (held[0].size() > 0)
+      push_link(0, 1, held[0].pop_front(), 1, 0, 0);
+    wait_idle(24, "four returns");
+    check_counters("scene 0 binned");
+
+    // Engine 0 pops with its op 3, engine 1 ends the scene 18 edges later
+    phase("scene 0 ends: engine 0 pop accepted at the edge of its op 3");
+    carried_before = carried_total;
+    carry_mt[0] = 1;
+    carry_first[0] = 0;
+    end_scene_steps('{1, 0}, '{2, 0}, '{2, 20}, '{-1, -1}, "scene 0 end");
+    wait_scene(1, "scene 1 after a pop with op 3");
+    expect_carried(0, carried_before[0], 1, "scene 0 end");
+    expect_carried(1, carried_before[1], 0, "scene 0 end");
+    wait_idle(24, "scene 0 page returned");
+    check_errors("scene 0 page returned");
+    expect_slot_idle(0, "scene 0 render");
+
+    // Both op 3s at one edge, engine 0 popping one edge before and engine 1 with it
+    phase("scene 1 ends: engine 0 pop one edge before its op 3, engine 1 pop with its op 3, first set on the return");
+    bin_a_little(8, "scene 1 binning");
+    carried_before = carried_total;
+    carry_mt[0] = 2;
+    carry_first[0] = 0;
+    carry_mt[1] = 3;
+    carry_first[1] = 1;
+    end_scene_steps('{1, 1}, '{2, 3}, '{3, 3}, '{-1, -1}, "scene 1 end");
+    wait_scene(2, "scene 2 in slot 0");
+    expect_carried(0, carried_before[0], 1, "scene 1 end");
+    expect_carried(1, carried_before[1], 1, "scene 1 end");
+    wait_idle(24, "scene 1 pages returned");
+    check_macrotile(2, "return ignores first");
+    check_macrotile(3, "return ignores first");
+    check_errors("scene 1 pages returned");
+    expect_slot_idle(1, "scene 1 render");
+
+    // A sealed page that no tile references keeps slot 0 rendering until it is retired
+    phase("scene 2: engine 1 seals a page to macrotile 5 that keeps slot 0 rendering");
+    pop_quota[1] = 1;
+    pop_mode[1] = POP_COUNT;
+    wait_held(1, 1, "held page");
+    pop_mode[1] = POP_OFF;
+    hold_page = held[1].pop_front();
+    push_link(1, 1, hold_page, 5, 0, 1);
+    bin_a_little(16, "scene 2 binning");
+
+    phase("scene 2 ends: engine 0 four pops back to back, two still in flight at its op 3, first page taken at the op 3 edge");
+    carried_before = carried_total;
+    carry_back[0] = 1'b0;
+    page_stall[0] = 1'b1;
+    carry_mt[1] = 4;
+    carry_first[1] = 0;
+    end_scene_steps('{4, 1}, '{1, 9}, '{4, 10}, '{4, -1}, "scene 2 end");
+    wait_scene(3, "scene 3 in slot 1");
+    expect_carried(0, carried_before[0], 4, "scene 2 end");
+    expect_carried(1, carried_before[1], 1, "scene 2 end");
+    wait_idle(24, "engine 1 page returned");
+    pages = carried[0];
+    if (pages.size() != 4) begin
+      fail("stimulus: engine 0 does not hold four pages of slot 0");
+      return;
+    end
+
+    // Links that the rule does not cover
+    phase("page of the rendering slot that is still counted: owner error from either engine");
+    push_link(1, 1, hold_page, 5, 0, 0);
+    push_link(0, 1, hold_page, 5, 0, 0);
+    step("counted page");
+    expect_errors(E_OWNER, 2, "counted page of the rendering slot");
+
+    phase("engine 0 page as a link, as a seal of increment 1 and from engine 1: owner errors");
+    push_link(0, 0, pages[0], 6, 0, 0);
+    push_link(0, 1, pages[1], 6, 0, 1);
+    step("wrong form");
+    push_link(1, 1, pages[2], 6, 0, 0);
+    step("wrong engine");
+    expect_errors(E_OWNER, 5, "links outside the rule");
+    if (macrotiles < 64) begin
+      push_link(0, 1, pages[3], macrotiles, 0, 0);
+      step("macrotile range");
+      expect_errors(E_OWNER, 6, "return to a macrotile out of range");
+    end
+    check_errors("links outside the rule");
+
+    phase("engine 0 returns its four pages to macrotile 6 with first set, then one of them again");
+    foreach (pages[i])
+      push_link(0, 1, pages[i], 6, 1, 0);
+    step("returns after refused links");
+    check_macrotile(6, "return ignores first");
+    check_errors("four pages back");
+    push_link(0, 1, pages[3], 6, 0, 0);
+    step("second return");
+    expect_errors(E_OWNER, macrotiles < 64 ? 7 : 6, "page returned twice");
+    push_retire(0, hold_page, 1, 0, 5, 0);
+    expect_slot_idle(0, "scene 2 render");
+    reg_write_ok(A_ERRORS_B, 32'h0);
+    check_counters("ERRORS_B cleared");
+
+    // Engine 1 keeps tiler_page_ready low until the next scene has opened
+    phase("scene 3 ends: engine 0 pop with its op 3, engine 1 with four pages queued and none taken at its op 3");
+    bin_a_little(24, "scene 3 binning");
+    carried_before = carried_total;
+    carry_back[0] = 1'b1;
+    carry_mt[0] = 8;
+    carry_first[0] = 1;
+    page_stall[1] = 1'b1;
+    carry_back[1] = 1'b0;
+    end_scene_steps('{1, 4}, '{2, 4}, '{2, 12}, '{-1, -1}, "scene 3 end");
+    wait_scene(4, "scene 4 in slot 0");
+    expect_carried(0, carried_before[0], 1, "scene 3 end");
+    expect_carried(1, carried_before[1], 0, "scene 3 end, before the takes");
+
+    phase("scene 4: engine 1 takes its four pages of slot 1 and returns each at the edge that takes it");
+    return_at_take(1, 4, 7);
+    expect_carried(1, carried_before[1], 4, "scene 3 end");
+    wait_idle(24, "late takes");
+    for (int m = 7; m <= 8; m++)
+      check_macrotile(m, "return ignores first");
+    check_errors("late takes");
+    expect_slot_idle(1, "scene 3 render");
+
+    phase("scene 4 ends plainly, scene 5 opens in slot 1");
+    bin_a_little(4, "scene 4 binning");
+    for (int e = 0; e < 2; e++)
+      scene_done(e);
+    wait_scene(5, "scene 5 in slot 1");
+    expect_slot_idle(0, "scene 4 render");
+
+    // The page is taken one edge before the op 3, so the engine had it in time to link it
+    phase("scene 5 ends: engine 0 takes a page one edge before its op 3 and returns it after the switch");
+    carried_before = carried_total;
+    page_stall[0] = 1'b1;
+    end_scene_steps('{1, 0}, '{0, 0}, '{4, 8}, '{3, -1}, "scene 5 end");
+    wait_scene(6, "scene 6 in slot 0");
+    expect_carried(0, carried_before[0], 0, "scene 5 end");
+    if (held[0].size() != 1) begin
+      fail("stimulus: engine 0 holds no page taken before its op 3");
+      return;
+    end
+    kept_page = held[0].pop_front();
+    push_link(0, 1, kept_page, 1, 0, 0);
+    step("page taken before op 3");
+    expect_errors(E_OWNER, 1, "page taken before op 3");
+    wait_tiles(1, "scene 5 render");
+    wait_cores("scene 5 render");
+    cycles(200);
+    expect_reg(A_FREE_COUNT, 32'(SLOT_PAGES - 1) << 16, 32'h1fff_0000, "slot 1 short of the page taken before op 3, FREE_COUNT");
+    check_counters("end_pops end");
+    check_status("end_pops end");
+    $display("[tb] %0d pages returned after a scene-binned word", carried_total[0] + carried_total[1]);
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Credits
 
   task automatic test_credits();
@@ -3470,6 +3851,7 @@ module pmm_tb;
       "errors": test_errors();
       "partial": test_partial();
       "scenes": test_scenes();
+      "end_pops": test_end_pops();
       "credits": test_credits();
       "banks": test_banks();
       "picks": test_picks();
@@ -3486,6 +3868,7 @@ module pmm_tb;
     void'($value$plusargs("test=%s", name));
     case (name)
       "credits": limit_us = 60.0;
+      "end_pops": limit_us = 100.0;
       "reset_core", "reset_sweep": limit_us = 250.0;
       default: limit_us = 150.0;
     endcase
