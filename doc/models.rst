@@ -313,10 +313,10 @@ Each check was seen to fail on a model changed to break it:
      - None at the block for a page taken before op 3, which the engine must
        seal or return first. The pages of pops accepted at or before op 3 can
        be returned once the next scene starts (Backing-PMM interface, section
-       "Link channel"). Reference model only: engine 0 takes a page after its
-       op 3 and returns it with a link and seal of increment 0 in the next
-       scene, with no error, and its slot renders back to 4,096 free pages
-       and takes scene 2
+       "Link channel"). Testbench run ``end_pops``: pages taken at or after
+       each engine's op 3 come back with a link and seal of increment 0 in
+       the next scene, with no error, and their slot renders back to 4,096
+       free pages and takes the scene after next
 
 Record pipeline model
 ---------------------
