@@ -310,6 +310,12 @@ A few rules leave a window that the testbench has to choose. They are:
 * A partial-render event may come in the same edge as its first tile.
 * Credits above four are sent only while no tile can be in flight, since the
   order of a spent and a returned credit in one edge is not fixed.
+* The runs that apply both resets together (the last phase of
+  ``reset_sweep`` and the register bridge's unit testbench) release
+  ``rst_n`` 40 ns after ``cfg_rst_n`` falls, earlier than the 50 ns that
+  the specification asks (Backing-PMM interface, section "Resets"). They
+  pass, but no run drives the power-up state for which that order is
+  needed, so the order rule is derived and not simulated.
 * The specification bounds when a link is applied (300 cycles after its
   acceptance), not when it is accepted. The testbench allows 256 edges for
   acceptance at the port, far above the few edges that an engine's own
