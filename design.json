@@ -57,11 +57,10 @@
     "inc": [],
     "plusargs": [
       "+test=workload",
-      "+test=errors",
+      "+test=errors,end_pops",
       "+test=partial",
       "+test=scenes +seed=1",
       "+test=scenes +seed=2",
-      "+test=end_pops",
       "+test=credits",
       "+test=banks",
       "+test=picks",

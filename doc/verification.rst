@@ -165,7 +165,7 @@ Runs
        warm-up, the retire-to-push latency of each probe, one overflow event
        per empty episode, the counters at the end. Review case DR-1 under
        load.
-   * - ``+test=errors``
+   * - ``errors``, the first test of ``+test=errors,end_pops``
      - One update at a time for every error class, each followed by the
        legal updates that free the pages involved.
      - ``full`` (a link and seal with increment 0 of a page that is still in
@@ -197,8 +197,8 @@ Runs
        the dispatch words and ``STATUS``. Pop requests that wait across the
        scene switch are served from the next slot, and at least one must
        occur.
-   * - ``+test=end_pops``
-     - Six scenes in alternating slots. Each engine ends a scene with a pop
+   * - ``end_pops``, run after ``errors`` as ``+test=errors,end_pops``
+     - From its own power-up, six scenes in alternating slots. Each engine ends a scene with a pop
        accepted at the edge of its op 3, with a pop accepted one edge
        before it, and with four pops back to back while it holds
        ``tiler_page_ready`` low. Of its four pages, engine 0 takes the first

@@ -3846,19 +3846,30 @@ module pmm_tb;
     if (rng_state == 0)
       rng_state = 32'h1;
     $display("[tb] test %s seed %0d clk period %0.3f ns", test_name, seed, period_ns);
-    case (test_name)
-      "workload": test_workload();
-      "errors": test_errors();
-      "partial": test_partial();
-      "scenes": test_scenes();
-      "end_pops": test_end_pops();
-      "credits": test_credits();
-      "banks": test_banks();
-      "picks": test_picks();
-      "reset_core": test_reset_core();
-      "reset_sweep": test_reset_sweep();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+
+    // Run the named tests in turn, each from its own power-up
+    for (int i = 0; i < test_name.len(); i++) begin
+      string name;
+      int stop;
+      stop = i;
+      while (stop < test_name.len() && test_name[stop] != ",")
+        stop++;
+      name = test_name.substr(i, stop - 1);
+      i = stop;
+      case (name)
+        "workload": test_workload();
+        "errors": test_errors();
+        "partial": test_partial();
+        "scenes": test_scenes();
+        "end_pops": test_end_pops();
+        "credits": test_credits();
+        "banks": test_banks();
+        "picks": test_picks();
+        "reset_core": test_reset_core();
+        "reset_sweep": test_reset_sweep();
+        default: fail($sformatf("unknown test %s", name));
+      endcase
+    end
     finish_run();
   end
 
