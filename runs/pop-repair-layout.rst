@@ -1,0 +1,119 @@
+Layout with the end-of-scene pop repair
+=======================================
+
+Release 1.1 carries a repair of the tiler port besides the spare cells. A
+pop accepted at or before the edge that accepts an engine's op 3 is served
+from the slot that the op 3 ends, and its page can reach the engine after
+the op 3. In release 1.0.2 the engine's return of such a page in the next
+scene was refused with error ``owner``, the page never came back, and the
+slot could never become idle, so the block stopped switching scenes.
+Commit 5769966 keeps a list of up to four such pages per engine and frees
+their returns into their own slot (interface, section "Link channel";
+tiler port page, section "Op 3 and scene switch"). The testbench run
+``end_pops`` (commit 3ee3f3b, run as ``+test=errors,end_pops`` since the
+bench holds twelve runs at most) fails on the old port with
+``ERRORS_B`` at 0x00000100, ``FREE_COUNT`` at 0x10000FFF and scene 2 never
+starting, and passes on the new one.
+
+The RTL change needs a new layout. The build folder was empty (a new
+machine), so every stage ran from synthesis, from the committed files of
+commit 5769966 (the flow inputs of later commits in this record are
+equal). The earlier layout of release 1.1 with spares alone
+(`Spare cells from placement <spares-layout.rst>`_) was never finished and
+is not reused.
+
+Bench, coverage and mutants
+---------------------------
+
+``signoff run --only lock,design,bench,coverage,mutants`` on the working
+tree of commit 3ee3f3b with the two tests folded into one run passed on
+6 cores in 13 min: 12 runs passing in 12.1 s of simulation, 99.4% of
+lines and 98.8% of branches, 28 of 30 mutants and 18 of 20 in control
+logic killed, with the workload figures unchanged (2.000 pops and 4.158
+updates per cycle, pop latency 2, retire-to-push 6). The four survivors
+are constant bits of two loop indices in the record bank, the register
+file clock at one dispatcher queue and one stuck-at on the tracker's
+``table_up``, all outside the tiler port.
+
+Stages to global route
+----------------------
+
+Built on 2026-12-27 with 8 threads (``THREADS`` 8).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Output, SHA-256
+   * - Synthesis
+     - 12:12 to 12:24 (12 min)
+     - ``1_synth.v``, ``72a5a0ee13eca713...``
+   * - Floorplan
+     - 12:24 to 12:27 (3 min)
+     - ``2_floorplan.odb``, ``198287277eae0e90...``
+   * - Placement with spares
+     - 12:27 to 12:39 (12 min)
+     - ``3_place.odb``, ``b366655a7d190e4c...``, plan ``b41fc35f2220d824...``
+   * - Clock tree
+     - 12:39 to 12:52 (13 min)
+     - ``4_cts.odb``
+   * - Global route
+     - 12:52 to 13:41 (49 min, 74 in the first layout of 1.1)
+     - ``5_1_grt.odb``, ``1dc4a78cb4196e1f...``
+
+The carried-page lists add 112 flops and their comparators. Scan now
+chains 16,079 ``clk`` and 62 ``cfg_clk`` registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First layout of 1.1 (spares only)
+     - This layout
+   * - Spare clusters, cells, share
+     - 158, 2,528, 1.88%
+     - 160 (153 by density, 7 for reach), 2,560, 1.79%
+   * - Worst reach to a whole cluster (limit 30 um)
+     - 27.00 um after the clock tree
+     - 26.89 um on the global-route database
+   * - Placement setup WNS, TNS (SS, estimated wires)
+     - -3.1 ps, -7.2 ps
+     - -3.8 ps, -8.5 ps
+   * - Clock tree setup WNS, hold WNS
+     - +0.6 ps, +9.9 ps
+     - -9.4 ps (TNS -15.8 ps), +10.0 ps
+   * - Clock-tree hold buffers
+     - 1,971
+     - 2,336
+   * - Global-route overflow, usage of M2 to M7
+     - 0, 27.13%
+     - 0, 27.36%
+   * - First slew repair at global route
+     - 1,399 buffers in 616 nets
+     - 1,361 buffers in 612 nets
+   * - Setup repair at global route, WNS at its end
+     - +20.6 ps
+     - +22.5 ps
+   * - Hold buffers at global route
+     - 4
+     - 5
+   * - Second slew repair
+     - 72 buffers in 36 nets
+     - 94 buffers in 45 nets
+   * - Setup WNS, TNS on the saved route (SS)
+     - +16.1 ps, 0.0 ps
+     - +14.3 ps, 0.0 ps
+   * - Hold WNS on the saved route (FF)
+     - -0.4 ps
+     - +4.0 ps
+   * - Cell area, utilization
+     - 31,727 um2, 52%
+     - 31,808 um2, 52%
+
+``make check-spares`` on the global-route database passed all 16 of its
+lines, with the 320 spare flops on tree leaves at depth 9 and every placed
+cell within 26.89 um of a whole cluster (``input107``, cluster 107). The
+setup miss after the clock tree is repaired at global route, as in every
+earlier pass. With no overflow and setup and hold met on the saved route,
+detailed routing started at 13:43.

@@ -120,8 +120,12 @@ the sign-off run's (`runs/views.rst`).
 
 The RTL is frozen at commit f600b4a. A later RTL change gives its reason
 (a report, a review finding or a failing test) in its commit message; commit
-d623895 is the first, and 21b694b (the tracker's local init_done) and
-8be1e9e (the ranking registers) follow.
+d623895 is the first, and 21b694b (the tracker's local init_done),
+8be1e9e (the ranking registers) and 5769966 follow. Commit 5769966 lets an
+engine return the pages of pops accepted at or before its op 3 (interface,
+section "Link channel"). Release 1.0.2 refuses those returns with error
+`owner` and then stops switching scenes, which the testbench's `end_pops`
+test shows.
 
 Open:
 
@@ -140,16 +144,24 @@ Open:
 - The models carry up to 14.2 ps of input-setup and 10.6 ps of
   output-hold pessimism at SS away from the budget context, since that
   context's clock driver moves the top's clock but not the block's budgets.
-- Release 1.1, spare cells in the base layers, is being built. The flow
-  from commit 07ab1b8 places 158 clusters of 16 spare cells (2,528 cells,
-  1.88% of the standard cells, every cell within 26.8 um of a whole
-  cluster on the placed database) and checks them (`make check-spares`,
-  specification section "Spare cells"). The layout is routed to 0
-  violations (router peak 46,830 MB) and the ECO stage's repair reads
-  +10.7 ps setup and +5.9 ps hold on its own timing
-  (`runs/spares-layout.rst`). The ECO route, the final stage, the GDS,
-  the sign-off record and the release run of 1.1 have not run, so every
-  figure above is still release 1.0.2's.
+- Release 1.1 is being built. It carries the spare cells in the base
+  layers (specification, section "Spare cells"; `make check-spares`) and
+  the tiler port's repair of commit 5769966. The layout was built again
+  from synthesis on the repaired RTL (`runs/pop-repair-layout.rst`). At
+  global route it had 160 spare clusters (2,560 cells, 1.79% of the
+  standard cells, every cell within 26.9 um of a whole cluster), no
+  overflow, setup +14.3 ps at SS and hold +4.0 ps at FF on estimates.
+  Detailed routing, the ECO stage, the final stage, the GDS, the sign-off
+  record and the release run of 1.1 are still to come, so every figure
+  above is still release 1.0.2's, and release 1.0.2 still has the pop
+  defect. The spares-only layout of 1.1 (`runs/spares-layout.rst`) was
+  never finished.
+- The specification now asks that `rst_n` rise at least 50 ns after
+  `cfg_rst_n` has fallen when both resets are applied together
+  (interface, section "Resets"). The rule is derived from the register
+  port's logic and not simulated, and the runs that apply both resets
+  together release `rst_n` 40 ns after the fall
+  (verification plan, section "Readings of the specification").
 - `make model` takes 130 s and about 255 s for its two models, close to the
   five-minute limit on a busy machine.
 
