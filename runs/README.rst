@@ -189,12 +189,12 @@ clock tree the clocks are ideal, so hold figures there are not final.
      - 31,727
    * - `Layout with the end-of-scene pop repair <pop-repair-layout.rst>`_,
        commit 5769966, release 1.1's layout from synthesis
-     - global route; detailed route started
+     - detailed route
      - +14.3 on global route
      - 0.0
      - +4.0 at FF on global route
      - 0
-     - not routed yet
+     - 0 router violations
      - 31,808
 
 Cell area includes the 12,229 um2 of macros.

@@ -117,3 +117,41 @@ cell within 26.89 um of a whole cluster (``input107``, cluster 107). The
 setup miss after the clock tree is repaired at global route, as in every
 earlier pass. With no overflow and setup and hold met on the saved route,
 detailed routing started at 13:43.
+
+Detailed route
+--------------
+
+13:43 to 15:08 (1 h 25 min, of which the router's own time is 1 h 16 min;
+the first layout of 1.1 took 2 h 9 min). The violations fell to none in
+ten iterations:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+   * - Violations
+     - 49,402
+     - 9,078
+     - 7,597
+     - 367
+     - 120
+     - 61
+     - 30
+     - 1
+     - 1
+     - 0
+
+The router peaked at 46,962.77 MB in iteration 1 (first layout of 1.1:
+46,830 MB). Sampled every 10 s, the machine's available memory was lowest
+at 0.85 GB, at 14:33 in iteration 1 (first layout of 1.1: 1.2 GB). Nothing
+else ran beside the router, and there is no more room on this machine.

@@ -151,8 +151,10 @@ Open:
   global route it had 160 spare clusters (2,560 cells, 1.79% of the
   standard cells, every cell within 26.9 um of a whole cluster), no
   overflow, setup +14.3 ps at SS and hold +4.0 ps at FF on estimates.
-  Detailed routing, the ECO stage, the final stage, the GDS, the sign-off
-  record and the release run of 1.1 are still to come, so every figure
+  Detailed routing ended with 0 violations in 1 h 25 min, with the router
+  at 46,963 MB and 0.85 GB of the machine's memory left at worst. The ECO
+  stage, the final stage, the GDS, the sign-off record and the release
+  run of 1.1 are still to come, so every figure
   above is still release 1.0.2's, and release 1.0.2 still has the pop
   defect. The spares-only layout of 1.1 (`runs/spares-layout.rst`) was
   never finished.
