@@ -155,3 +155,83 @@ The router peaked at 46,962.77 MB in iteration 1 (first layout of 1.1:
 46,830 MB). Sampled every 10 s, the machine's available memory was lowest
 at 0.85 GB, at 14:33 in iteration 1 (first layout of 1.1: 1.2 GB). Nothing
 else ran beside the router, and there is no more room on this machine.
+
+ECO stage
+---------
+
+Extraction 15:14 to 15:18. The repair on the extracted parasitics (15:18
+to 15:27) read setup -16.5 ps at SS, on ``err_tiles[7]``, and hold +9.1 ps
+before it, and left them at +11.1 ps and +6.6 ps on its own timing with 8
+slew buffers in 6 nets (5 slew and 2 capacitance misses), 9 cells resized,
+1 pin swap and 4 hold buffers. Legalization moved 21 cells, 10.3 um at
+most, and 57 nets were routed again::
+
+    worst slack max 11.1
+    worst slack min 6.6
+    tns max 0.0
+    Design area 31810 um^2 52% utilization.
+    ECO: 57 nets to route again
+
+The ECO route's first attempt (15:27 to 15:48) stopped on a pin without
+an access point::
+
+    [ERROR DRT-1231] Pin g_bank\[1\].bank.queue_link\[2\]\[26\]$_SDFFCE_PP0P_/SI does not have access point
+
+``flow/eco_route.sh`` routed that pin's net again from its guides, and the
+second attempt (15:48 to 16:34, router 38 min) ended with 0 violations
+after five iterations (7,607, 783, 355, 4, 0), at a router peak of
+46,498 MB and 1.7 GB of available memory at worst. The final stage and the
+GDS followed by 16:35.
+
+Own checks on the final database
+--------------------------------
+
+Run with ``make check-outline check-clock check-cells check-spares`` after
+the GDS (the first try of these four beside ``make image`` stopped before
+any check ran, since both makes rewrote ``design.synth`` at once; they
+were run again alone).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Release 1.0.2
+     - This layout
+   * - Outline, utilization
+     - 1.400:1, 51.3%
+     - 1.400:1, 52.0% (31,810 um2 of 61,142 um2)
+   * - Hold buffers, share of standard-cell area
+     - 4,541 cells, 2.45%
+     - 4,197 cells, 2.22%
+   * - SLVT cells
+     - 0.70%
+     - 1,131 of 142,990, 0.79%
+   * - Scan chains
+     - 16, 1,063 or 1,064 ``clk`` registers
+     - 16, 1,071 or 1,072 ``clk`` registers, 62 ``cfg_clk``, 16,141 in all
+   * - Spares
+     - none
+     - 16 of 16 lines pass, 2,560 of 142,990 cells (1.79%), worst reach
+       26.89 um
+   * - ``clk`` insertion, flops and macros, SS (limit 350 ps)
+     - at most 315.6 ps
+     - 235.8 to 297.4 ps over 16,433 sinks (16,403 flops, 320 spares
+       among them, and 30 macro pins)
+   * - ``clk`` skew, SS and FF (limit 80 ps)
+     - 75.7 ps, 71.9 ps
+     - 61.6 ps, 58.1 ps
+   * - ``cfg_clk`` skew, SS
+     - not recorded here
+     - 8.0 ps over 66 flops
+
+Every own check passed (make exited 0). The clock report notes the SS
+skew as 1.6 ps over the design's own target of 60 ps, under the limit of
+80 ps.
+
+The picture of this layout, drawn by ``make image`` with the spare
+clusters in green:
+
+.. image:: images/routed-1.1.png
+
+The sign-off run (``--record``) and the release run of 1.1 have not run,
+so the layout is not signed off, and no sign-off figure of it exists yet.

@@ -153,8 +153,13 @@ Open:
   overflow, setup +14.3 ps at SS and hold +4.0 ps at FF on estimates.
   Detailed routing ended with 0 violations in 1 h 25 min, with the router
   at 46,963 MB and 0.85 GB of the machine's memory left at worst. The ECO
-  stage, the final stage, the GDS, the sign-off record and the release
-  run of 1.1 are still to come, so every figure
+  stage repaired to +11.1 ps setup and +6.6 ps hold on its own timing,
+  routed again to 0 violations, and the final stage wrote the GDS. The
+  own checks on the final database pass (outline 1.400:1 at 52.0%, `clk`
+  skew 61.6 ps at SS and insertion at most 297.4 ps, hold buffers 2.22%,
+  SLVT 0.79%, 16 chains, spares 16 of 16), and the picture is
+  `runs/images/routed-1.1.png`. The sign-off record and the release run
+  of 1.1 are still to come, so every figure
   above is still release 1.0.2's, and release 1.0.2 still has the pop
   defect. The spares-only layout of 1.1 (`runs/spares-layout.rst`) was
   never finished.
