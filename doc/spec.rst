@@ -729,11 +729,11 @@ within 27 um. The 3 um kept in hand covers the spacing of the points.
 Because the reach is checked over the rows and not over the cells, a cell
 that the tree, repair or the ECO places later is within reach too.
 
-With 1,500 cells a cluster, the placement stage of release 1.1 makes 158
-clusters, 153 by density and 5 for reach, which is 2,528 spare cells or
-1.88% of the placed standard cells, inside the 1% to 3% that the block
-keeps for fixes. The run record "Spare cells from placement" gives the
-figures of each stage.
+With 1,500 cells a cluster, the placement stage of release 1.1 makes 160
+clusters, 153 by density and 7 for reach, which is 2,560 spare cells or
+1.79% of the standard cells of the final database, inside the 1% to 3%
+that the block keeps for fixes. The run record "Layout with the
+end-of-scene pop repair" gives the figures of each stage.
 
 RTL freeze
 ----------
