@@ -189,12 +189,14 @@ clock tree the clocks are ideal, so hold figures there are not final.
      - 31,727
    * - `Layout with the end-of-scene pop repair <pop-repair-layout.rst>`_,
        commit 5769966, release 1.1's layout from synthesis
-     - GDS with the ECO stage; own checks pass; not signed off yet
-     - +11.1 after the ECO repair (+14.3 on global route)
+     - sign-off with ``--record`` at commit f37e17d: SIGNOFF PASS, own
+       checks and views pass
+     - +9.4 at sign-off (+11.1 after the ECO repair, +14.3 on global route)
      - 0.0
-     - +6.6 after the ECO repair (+4.0 at FF on global route)
+     - +6.4 at FF at sign-off (+6.6 after the ECO repair, +4.0 on global
+       route)
      - 0
-     - 0 router violations after the ECO route
+     - 0 router markers; DRC and routing check pass
      - 31,810
 
 Cell area includes the 12,229 um2 of macros.

@@ -233,5 +233,95 @@ clusters in green:
 
 .. image:: images/routed-1.1.png
 
-The sign-off run (``--record``) and the release run of 1.1 have not run,
-so the layout is not signed off, and no sign-off figure of it exists yet.
+Sign-off run with ``--record``
+------------------------------
+
+``make signoff SIGNOFF_ARGS="--record -j 12"`` ran once on the working
+tree of commit f37e17d (clean but for ``runs/signoff.csv``, which the run
+writes), in this build folder, from 17:24 to 18:56 on 2026-12-27, and
+exited with status 0. Every stage hash held, so the run rebuilt no stage:
+its log holds no command of a flow stage. The sign-off run's last check
+(``routing``) ended after 4,000 s, and its closing lines were::
+
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    figures: bench_pops_per_cycle=2 bench_updates_per_cycle=4.158 bench_pop_latency_cycles=2 bench_retire_push_latency_cycles=6 synth_cells=1.2954e+05 die_area_um2=63327 core_area_um2=61142 cell_area_um2=19280 wire_length_um=1.2017e+06 power_mw=123.04 period_ns=1.25 setup_slack_ns=0.009363 hold_slack_ns=0.006351 timed_endpoints=68594 exceptions=14 excepted_endpoints=248 max_delays_ns=1.25
+    SIGNOFF PASS pmm: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Beside it, ``scan-flush``, ``reset-sim``, ``reset-sim-final``,
+``check-outline``, ``check-clock``, ``check-cells``, ``check-spares`` and
+``views`` passed, and after it ``views-block-signoff`` passed. The
+machine's sampler saw 7.5 GB of memory available at the lowest, at 17:59.
+
+.. list-table:: Sign-off figures against release 1.0.2's
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0.2
+     - This layout
+   * - Setup, SS ``func``
+     - +5.2 ps
+     - +9.4 ps, ``retire_data[162]`` to
+       ``g_bank[1].bank.u_sram.ram/addr_in[1]``
+   * - Setup, TT and FF ``func``; SS ``shift``
+     - +230.5, +299.0; +886.8 ps
+     - +237.0, +304.8; +985.9 ps
+   * - Hold, worst corner
+     - +4.6 ps at FF, into a 64x28 macro's pin
+     - +6.4 ps at FF, ``raster_retire_data[251]`` to its input register;
+       +11.9 ps at SS and +10.1 ps at TT, both ``scan_in[12]`` into a
+       chain's first register
+   * - Worst slew, SS
+     - 0.284 ns
+     - 0.276 ns (limit 0.32 ns), 0 pins over; worst capacitance 20.49 fF
+       of 23.04 fF
+   * - Clock-pin slew, TT
+     - met
+     - 40.2 ps of 60 ps over 16,469 pins; port skew of ``clk`` 22.5 ps at
+       SS over 1,148 port registers (limit 62.5 ps)
+   * - Static IR drop, VDD and VSS
+     - 1.72%, 2.87%
+     - 1.72%, 2.83%
+   * - Power, TT, workload
+     - 121.9 mW
+     - 123.0 mW (87.9 internal, 9.9 switching, 3.1 leakage, 22.2 for the
+       macros)
+   * - Routing
+     - 0 violations, 0 opens of 141,201 nets
+     - 0 violations, 0 opens of 142,285 signal nets, 0 shorts, no net
+       above M7
+   * - DRC, LVS
+     - pass
+     - pass (0 violations in 258 rules on 132 of 660 windows; 0 opens of
+       142,287 nets, 0 shorts)
+   * - Final netlist against RTL
+     - 50,165 of 51,056 compare points by proof
+     - 50,534 of 51,416 by proof, 882 over 64 random runs of 20,000
+       cycles, 0 differences
+   * - Outline, pins, pin order (``frozen``, against release 1.0.2's
+       start file)
+     - not judged
+     - 0 changes in each, and 0 in placement of macros and taps
+   * - Cell area, wire length
+     - 18,856 um2, 1,188,200 um
+     - 19,280 um2, 1,201,714 um
+
+Every margin that release 1.1 names is at least as good as release
+1.0.2's: setup +9.4 ps (from +5.2), hold +6.4 ps (from +4.6), skew
+61.6 ps (from 75.7) and insertion at most 297.4 ps (from 315.6). No
+margin was lost, so none needed tracing; the gain in skew was not traced
+to a cause.
+
+The views' comparison (``build/pmm/views-check/compare.txt``) read
+20,700 rows for each context and derate, at the budget context and the
+eight held-out contexts (``fast``, ``slow``, ``inner``, ``middle``,
+``fast_data``, ``slow_data``, ``fast_clock_load`` and
+``slow_clock_bare``), each at derate 1.0 and 5%. The top read at most
+0.44 ps better than the block (``slow``, ``middle``, ``fast_data`` and
+``fast_clock_load`` at derate 1.0, FF ``func``
+``raster_dispatch_data[356]`` setup fall), under the 1 ps bar. At derate
+1.0 the models' pessimism at SS reached 14.6 ps of input setup and 11.0 ps
+of output hold.
+
+``runs/signoff.csv`` was written by this run and is committed with this
+record. The release run of 1.1 follows, from a clean checkout of the
+release commit, and is recorded in ``runs/release-1.1.rst``.

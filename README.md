@@ -11,18 +11,30 @@ macros.
 The current release is **1.0.2**, commit d99cf68. Its release run ended
 in SIGNOFF PASS under `signoff`'s `--release` bars, so the block is signed
 off. The run is recorded in `runs/release-1.0.2.rst` (commit 0c42567).
+Release 1.0.2 has the end-of-scene pop defect: an engine's return of a page
+popped at or before its op 3 is refused with error `owner`, and the block
+then stops switching scenes.
 
-![Routed layout](runs/images/routed.png)
+**Release 1.1 mends that defect and carries spare cells in the base
+layers.** Its layout, built again from synthesis on the RTL of commit
+5769966 (`runs/pop-repair-layout.rst`), ended in SIGNOFF PASS in the
+`--record` sign-off run at commit f37e17d (29 checks passed; antenna,
+rebuilt, levels, faults and record not applicable), with every own check,
+the hand-off views and their comparison passing beside it. The commit that
+first carries this paragraph is release 1.1's release commit. Its release
+run is recorded in `runs/release-1.1.rst`; until that record gives its
+verdict, release 1.0.2 stays the current release.
 
-The picture shows the final layout that every release so far carries, the
-fifth pass with the ECO stage (commit a8ae531, `runs/eco-fifth.rst`), whose
-final database the release run of 1.0 rebuilt byte for byte. `make image`
-draws the standard cells in grey, the macros, the block pins and the
-translucent M8 and M9 supply mesh (grid C11, 2 um straps at 6 um per
-rail), and leaves out signal wires and the lower supply straps. The
-free-stack macros are placed at the north edge, the record banks across
-the middle, the register files along the south edge and the tracker's two
-64x28 macros in the north-west corner.
+![Routed layout of release 1.1](runs/images/routed-1.1.png)
+
+The picture shows release 1.1's final layout, drawn by `make image` with
+the standard cells in grey, the 160 spare clusters in green, the macros,
+the block pins and the translucent M8 and M9 supply mesh (grid C11, 2 um
+straps at 6 um per rail), and without signal wires or the lower supply
+straps. The free-stack macros are placed at the north edge, the record
+banks across the middle, the register files along the south edge and the
+tracker's two 64x28 macros in the north-west corner, as in every release.
+Releases 1.0 to 1.0.2 carry the layout drawn in `runs/images/routed.png`.
 
 ## Releases
 
@@ -31,22 +43,23 @@ the middle, the register files along the south edge and the tracker's two
 | 1.0 | ea71b58 | First release, the signed-off fifth pass with the ECO stage built again from an empty build folder | SIGNOFF PASS under `--release`, 29 checks | `runs/release-1.0.rst`, commit 90b7979 |
 | 1.0.1 | cebde1a | Hand-off views with a late and an early timing model per corner and mode, fitted to the block's own port timing | SIGNOFF PASS under `--release`, 29 checks | `runs/release-1.0.1.rst`, commit a46611e |
 | 1.0.2 | d99cf68 | Hand-off views that bound the block over the transitions, loads and derates that a parent can present, and extraction redone on a change of content rather than date | SIGNOFF PASS under `--release`, 29 checks | `runs/release-1.0.2.rst`, commit 0c42567 |
+| 1.1 | the commit that first carries this row | The tiler port's repair of pops at an engine's op 3 (commit 5769966), spare cells in the base layers, and a layout built again from synthesis | release run to come; the `--record` run at f37e17d ended in SIGNOFF PASS, 29 checks | `runs/release-1.1.rst` (to come) |
 
-No input of a flow stage changed after 1.0, so every release has the same
-databases and sign-off figures. `runs/releases.rst` describes how each
-release was made and what it fixed.
+No input of a flow stage changed from 1.0 to 1.0.2, so those releases have
+the same databases and sign-off figures. Release 1.1 changes the RTL and
+the placement stage, and has a layout of its own. `runs/releases.rst`
+describes how each release was made and what it fixed.
 
 ## Targets and results
 
-Testbench figures are from commit 83ef62e (Verilator, twelve runs), and
-the sign-off runs of the fifth pass with the ECO stage repeated them on
-commits a8ae531 and ea71b58, whose RTL is that of 8be1e9e. Figures marked
-fifth pass with ECO are from the `--record` sign-off run at ea71b58
-(SIGNOFF PASS) and from the project's own checks beside it. The run at
-a8ae531 and the release runs of 1.0, 1.0.1 and 1.0.2 gave the same figures
-on the same database. Timing is at SS with the locked uncertainties and 5%
-derates. Figures from the fakeram views, which are typical only, are
-estimates.
+Figures are those of release 1.1's layout (`runs/pop-repair-layout.rst`),
+from the `--record` sign-off run at commit f37e17d (SIGNOFF PASS, on
+2026-12-27) and from the project's own checks beside it; the RTL is that
+of commit 5769966, and every flow input from synthesis to the GDS is that
+commit's. Testbench figures are from the same run (Verilator, twelve
+runs). Timing is at SS with the locked uncertainties and 5% derates.
+Figures from the fakeram views, which are typical only, are estimates.
+Release 1.0.2's figures are given where they moved.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -54,36 +67,41 @@ estimates.
 | Count updates per cycle | at least 3.0 | 4.158 | testbench `test=workload` |
 | Pop latency | at most 4 cycles | 2 | testbench `test=workload` |
 | Retire to free-list push | at most 7 cycles | 6 | testbench `test=workload` |
-| Coverage | 90% of lines and branches | 99.4% of lines, 98.8% of branches | `signoff --only coverage` |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | `signoff --only mutants` |
-| Cells | about 50,000 (estimate) | 117,098 logic cells and 16,029 flops at `MACROTILES` 32, 2.3 times the estimate (by unit below) | fourth pass's synthesis, which the fifth pass kept by its content hash |
-| Final netlist against RTL | match | passes: 50,165 of 51,056 compare points by proof, 891 (the `err_tiles` counts among them) over 20,000 random cycles, with `scan_en` at 0 | fifth pass with ECO, sign-off `rtl` |
-| Gate simulation | every run | 24 of 24 (synthesized and final netlists) | fifth pass with ECO, sign-off `gatesim` |
-| Setup | 0 | met: +5.2 ps at SS in `func` (from `g_bank[3].bank.s2_forward[3]`, the fourth pass's worst path at -13.5 ps); +230.5 ps at TT, +299.0 ps at FF; `shift` +886.8 ps at SS | fifth pass with ECO, sign-off `slack` |
-| Hold, 8 ps uncertainty | 0 | met at SS, FF and TT in both modes; worst +4.6 ps at FF, into a 64x28 macro's pin | fifth pass with ECO, sign-off `slack` |
-| Slew and capacitance | 0.32 ns, Liberty capacitance | met: worst 0.284 ns at SS | fifth pass with ECO, sign-off `electrical` |
-| Clock-pin slew | 60 ps at TT | met | fifth pass with ECO, sign-off `clocks` |
-| Clock insertion delay | at most 350 ps to every sink | 315.6 ps at SS and 235.0 ps at FF, flops; macros at most 309.9 ps at SS (fourth pass 326.3 ps) | fifth pass with ECO, `runs/clock-report.txt` |
-| Clock skew | at most 80 ps | 75.7 ps at SS, 71.9 ps at FF (fourth pass: 84.3 ps at SS, a miss) | fifth pass with ECO, `runs/clock-report.txt` |
-| Hold buffers | under 10% of cell area | 4,541 cells, 2.45% | fifth pass with ECO, `make check-cells` |
-| SLVT cells | at most 32% | 0.70% | fifth pass with ECO, `make check-cells` |
-| Outline and utilization | 1.4:1 at 52%, die at most 64,000 um2 | 292.57 x 208.98 um core (1.400:1), 51.3%, die 63,327 um2 | fifth pass with ECO, `make check-outline` |
-| Global-route overflow | 0 | 0 (27.05% of the M2 to M7 tracks) | fifth pass |
-| Routing | no marker | 0 router markers after the ECO stage's route; sign-off's routing check passes (0 violations, 0 opens of 141,201 signal nets, 0 shorts) | fifth pass with ECO, sign-off `routing` |
-| DRC and LVS | no error beyond a stock block's | both pass | fifth pass with ECO, sign-off `drc`, `lvs` |
-| Antennas | no violation | not applicable: the kit's LEFs carry no antenna rules, so the flow runs no antenna repair and sign-off's antenna check has nothing to judge | fifth pass with ECO, sign-off `antenna` |
-| Power | measured on the workload | 121.9 mW at TT on the workload (the power check passes): 99.7 mW from the instances' Liberty views, 67.5 mW of it in the macros, plus the 22.2 mW that the limits add for the 22 macros; an estimate, since the fakeram views are typical only | fifth pass with ECO, sign-off `power` |
-| Static IR drop | at most 3% per rail | 1.72% on VDD, 2.87% on VSS (grid C11) | fifth pass with ECO, sign-off `ir` |
-| Scan chains | 16 | 16, with 1,063 or 1,064 `clk` registers on chains 0 to 14 and 62 `cfg_clk` registers on chain 15 | fifth pass with ECO, `make check-cells` |
-| Four-state reset | no unknown control output after reset | none on the synthesized and final netlists (430 `clk` and 51 `cfg_clk` cycles); scan flush of the 16 chains (16,021 registers, 1,368 cycles) passes | fifth pass with ECO, `make reset-sim`, `make reset-sim-final`, `make scan-flush` |
+| Coverage | 90% of lines and branches | 99.4% of lines (1,421 of 1,430), 98.8% of branches (515 of 521) | sign-off `coverage` |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | sign-off `mutants` |
+| Cells | about 50,000 (estimate) | 118,277 logic cells and 16,149 registers at `MACROTILES` 32 (129,545 cells with buffers and ties), 2.4 times the estimate (by unit below) | sign-off `size` on the synthesis of commit 5769966 |
+| Final netlist against RTL | match | passes: 50,534 of 51,416 compare points by proof, 882 (the `err_tiles` counts among them) over 64 random runs of 20,000 cycles, with `scan_en` at 0 | sign-off `rtl` |
+| Gate simulation | every run | 24 of 24 (synthesized and final netlists) | sign-off `gatesim` |
+| Setup | 0 | met: +9.4 ps at SS in `func` (into `g_bank[1].bank.u_sram.ram/addr_in[1]`; 1.0.2: +5.2 ps); +237.0 ps at TT, +304.8 ps at FF; `shift` +985.9 ps at SS | sign-off `slack` |
+| Hold, 8 ps uncertainty | 0 | met at SS, FF and TT in both modes; worst +6.4 ps at FF, `raster_retire_data[251]` into its input register (1.0.2: +4.6 ps) | sign-off `slack` |
+| Slew and capacitance | 0.32 ns, Liberty capacitance | met: worst 0.276 ns at SS (1.0.2: 0.284 ns) | sign-off `electrical` |
+| Clock-pin slew | 60 ps at TT | met: 40.2 ps | sign-off `clocks` |
+| Clock insertion delay | at most 350 ps to every sink | 235.8 to 297.4 ps at SS over 16,433 `clk` sinks (flops at most 297.0 ps, macros at most 297.4 ps), 159.8 to 217.9 ps at FF (1.0.2: up to 315.6 ps at SS) | `make check-clock` |
+| Clock skew | at most 80 ps | 61.6 ps at SS, 58.1 ps at FF (1.0.2: 75.7 and 71.9 ps); `cfg_clk` 8.0 ps | `make check-clock` |
+| Hold buffers | under 10% of cell area | 4,197 cells, 2.22% | `make check-cells` |
+| SLVT cells | at most 32% | 0.79% | `make check-cells` |
+| Outline and utilization | 1.4:1 at 52%, die at most 64,000 um2 | 292.57 x 208.98 um core (1.400:1), 52.0% with the spares, die 63,327 um2; outline, pins and pin order unchanged from 1.0.2 | `make check-outline`, sign-off `frozen` |
+| Spare cells | 1% to 3% of the standard cells, a complete cluster within 30 um of every cell | 160 clusters, 2,560 cells, 1.79% of 142,990; worst reach 26.89 um; every spare tied, unloaded and where placement put it | `make check-spares` |
+| Global-route overflow | 0 | 0 (27.36% of the M2 to M7 tracks) | `runs/pop-repair-layout.rst` |
+| Routing | no marker | 0 router markers after the ECO stage's route; sign-off's routing check passes (0 violations, 0 opens of 142,285 signal nets, 0 shorts) | sign-off `routing` |
+| DRC and LVS | no error beyond a stock block's | both pass | sign-off `drc`, `lvs` |
+| Antennas | no violation | not applicable: the kit's LEFs carry no antenna rules, so the flow runs no antenna repair and sign-off's antenna check has nothing to judge | sign-off `antenna` |
+| Power | measured on the workload | 123.0 mW at TT on the workload (the power check passes; 1.0.2: 121.9 mW): 100.8 mW from the instances' Liberty views plus the 22.2 mW that the limits add for the 22 macros; an estimate, since the fakeram views are typical only | sign-off `power` |
+| Static IR drop | at most 3% per rail | 1.72% on VDD, 2.83% on VSS (grid C11) | sign-off `ir` |
+| Scan chains | 16 | 16, with 1,071 or 1,072 `clk` registers on chains 0 to 14 and 62 `cfg_clk` registers on chain 15; the 320 spare flops are on no chain | `make check-cells`, `make scan-flush` |
+| Four-state reset | no unknown control output after reset | none on the synthesized and final netlists (430 `clk` and 51 `cfg_clk` cycles); scan flush of the 16 chains (16,141 registers, 1,397 cycles) passes | `make reset-sim`, `make reset-sim-final`, `make scan-flush` |
+| Hand-off views | no port more than 1 ps better at a top | at most 0.44 ps better, at the budget context and eight held-out contexts, each at derate 1.0 and 5%, at SS, FF and TT in both modes (20,700 rows a context and derate) | `make views`, `make views-block-signoff` |
 
 ## Size by unit
 
 From `make unit-size` on the fourth pass's synthesis (each unit kept as its
-own module; logic cells leave out buffers, ties and macros). The flat netlist
-has 117,098 logic cells and 16,029 flip-flops; the units sum 1.7% and 1.1%
-above it, since constants do not cross a kept boundary. The specification
-(Size) gives the whole table.
+own module; logic cells leave out buffers, ties and macros). That flat
+netlist had 117,098 logic cells and 16,029 flip-flops; the units sum 1.7%
+and 1.1% above it, since constants do not cross a kept boundary. The
+synthesis of release 1.1 (commit 5769966) has 118,277 logic cells and
+16,149 registers; the growth comes from the tiler port's repair
+(commit 5769966), whose carried-page lists add 112 flops; `make unit-size` was not run on it, so the table is the fourth
+pass's. The specification (Size) gives the whole table.
 
 | Unit | Instances | Logic cells | Share | Flip-flops | Macros |
 |---|---|---|---|---|---|
@@ -103,20 +121,23 @@ above it, since constants do not cross a kept boundary. The specification
 Closed: the specification (`doc/`), the reference model and both Murphi
 models, the RTL of every unit at full size, the testbench (twelve runs, all
 passing, with coverage and mutants over their bars), constraints for both
-modes, the flow to the GDS with the ECO stage, and on the fifth pass with
-the ECO stage SIGNOFF PASS at commit ea71b58 (every sign-off check,
-among them the final netlist's match with the RTL, setup, hold, slew and
-capacitance, clock-pin slew, power, static IR drop, routing, DRC and LVS),
-with `signoff/pending` empty, and the project's own checks (scan
-flush, four-state reset simulation, outline and utilization, clock report
-per sink class, hold-buffer and SLVT shares, scan chains). The release
-runs of 1.0, 1.0.1 and 1.0.2 each ended in SIGNOFF PASS under `--release`.
-Each own check is seen to fail on its bad input from `tests/cases/` (`make
-checks-bad`, last run in full at commit d99cf68 after the release run of
-1.0.2). The hand-off models of 1.0.2 read no port more than 0.45 ps better
-at a top than the block's own timing, at the budget context and at six
-held-out contexts, at every corner and mode, and the block's timing equals
-the sign-off run's (`runs/views.rst`).
+modes, the flow to the GDS with the spare cells and the ECO stage, and on
+release 1.1's layout SIGNOFF PASS in the `--record` run at commit f37e17d
+(every sign-off check, among them the final netlist's match with the RTL,
+setup, hold, slew and capacitance, clock-pin slew, power, static IR drop,
+routing, DRC and LVS, and `frozen`, which finds the outline, pins and pin
+order unchanged from release 1.0.2), with `signoff/pending` empty, and the
+project's own checks beside it (scan flush, four-state reset simulation,
+outline and utilization, clock report per sink class, hold-buffer and SLVT
+shares, scan chains, spare cells). The hand-off views of that layout read
+no port more than 0.44 ps better at a top than the block's own timing, at
+the budget context and eight held-out contexts, at every corner and mode,
+and the block's timing equals the sign-off run's (`views-block-signoff`).
+The release runs of 1.0, 1.0.1 and 1.0.2 each ended in SIGNOFF PASS under
+`--release`. Each own check is seen to fail on its bad input from
+`tests/cases/` (`make checks-bad`, last run in full at commit d99cf68
+after the release run of 1.0.2; the spare check's bad inputs, added
+after it, run in CI).
 
 The RTL is frozen at commit f600b4a. A later RTL change gives its reason
 (a report, a review finding or a failing test) in its commit message; commit
@@ -129,46 +150,36 @@ test shows.
 
 Open:
 
-- Detailed routing peaks at about 46 GB on this die whatever the thread
+- Release 1.1's release run, from a clean checkout of its release commit,
+  and `make checks-bad` in full after it (`runs/release-1.1.rst`). Until
+  they end, release 1.0.2, which has the pop defect, is the current
+  release.
+- Detailed routing peaks at about 47 GB on this die whatever the thread
   count or the allocator's page decay: the router keeps each batch of
-  workers until the batch ends (`runs/route-memory.rst`). It fits the
-  machine's 48 GiB with nothing else running, but not the 40 GB target.
+  workers until the batch ends (`runs/route-memory.rst`). In release
+  1.1's route it peaked at 46,963 MB with 0.85 GB of the machine's memory
+  left at worst. It fits the machine's 48 GiB with nothing else running,
+  but not the 40 GB target.
 - The hand-off models are compared with the block at one transition on
   every data pin and one on both clocks per context. Mixed transitions, a
   clock that reaches the block's pins later than the parent's own
-  registers, the output tables' corners at 2 ps with 40 fF and at 100 ps
-  with 0 fF, and transitions at the kit's own table points (5 to 320 ps)
-  were not compared (`runs/views.rst`). From commit e01f512 `make views`
-  also compares the output tables' corners at 2 ps with 40 fF and at
-  100 ps with 0 fF, which no views run has read yet.
-- The models carry up to 14.2 ps of input-setup and 10.6 ps of
-  output-hold pessimism at SS away from the budget context, since that
-  context's clock driver moves the top's clock but not the block's budgets.
-- Release 1.1 is being built. It carries the spare cells in the base
-  layers (specification, section "Spare cells"; `make check-spares`) and
-  the tiler port's repair of commit 5769966. The layout was built again
-  from synthesis on the repaired RTL (`runs/pop-repair-layout.rst`). At
-  global route it had 160 spare clusters (2,560 cells, 1.79% of the
-  standard cells, every cell within 26.9 um of a whole cluster), no
-  overflow, setup +14.3 ps at SS and hold +4.0 ps at FF on estimates.
-  Detailed routing ended with 0 violations in 1 h 25 min, with the router
-  at 46,963 MB and 0.85 GB of the machine's memory left at worst. The ECO
-  stage repaired to +11.1 ps setup and +6.6 ps hold on its own timing,
-  routed again to 0 violations, and the final stage wrote the GDS. The
-  own checks on the final database pass (outline 1.400:1 at 52.0%, `clk`
-  skew 61.6 ps at SS and insertion at most 297.4 ps, hold buffers 2.22%,
-  SLVT 0.79%, 16 chains, spares 16 of 16), and the picture is
-  `runs/images/routed-1.1.png`. The sign-off record and the release run
-  of 1.1 are still to come, so every figure
-  above is still release 1.0.2's, and release 1.0.2 still has the pop
-  defect. The spares-only layout of 1.1 (`runs/spares-layout.rst`) was
-  never finished.
-- The specification now asks that `rst_n` rise at least 50 ns after
+  registers, and transitions at the kit's own table points (5 to 320 ps)
+  were not compared (`runs/views.rst`).
+- The models carry up to 14.6 ps of input-setup and 11.0 ps of
+  output-hold pessimism at SS away from the budget context (release 1.1's
+  comparison at derate 1.0, `build/pmm/views-check/compare.txt` of the
+  `--record` run), since that context's clock driver moves the top's clock
+  but not the block's budgets.
+- The specification asks that `rst_n` rise at least 50 ns after
   `cfg_rst_n` has fallen when both resets are applied together
   (interface, section "Resets"). The rule is derived from the register
   port's logic and not simulated, and the runs that apply both resets
   together release `rst_n` 40 ns after the fall
   (verification plan, section "Readings of the specification").
+- The page-ownership Murphi model has no carried pages: its op 3 fires
+  only with no pop waiting, so the repair of commit 5769966 is shown by
+  the testbench and the reference model, not by the Murphi model.
+- `make unit-size` was not run on release 1.1's RTL (Size by unit).
 - `make model` takes 130 s and about 255 s for its two models, close to the
   five-minute limit on a busy machine.
 
@@ -180,11 +191,13 @@ You need the tools installed on the ASAP7 machine (Yosys with `read_slang`,
 OpenROAD, Verilator, Icarus Verilog, KLayout), the Debian package
 `libjemalloc2` for detailed routing, and the `signoff` command, which is the
 project's sign-off and must be on the `PATH`. Detailed routing runs on 10
-threads, takes over two hours and peaks at about 46 GB, so run nothing else
-beside it on a 48 GiB machine (`runs/route-memory.rst`). The ECO stage's
-route needs the same memory. From an empty build folder, the stages to the
-GDS took about 5 h 40 min in the release run of 1.0, and its sign-off run
-2 h 34 min more at `-j 12` (`runs/releases.rst` gives each stage's time).
+threads, takes one and a half to two hours and peaks at about 47 GB, so run
+nothing else beside it on a 48 GiB machine (`runs/route-memory.rst`). The
+ECO stage's route needs about the same memory. From an empty build folder,
+the stages to the GDS of release 1.1 took about 4 h 25 min
+(`runs/pop-repair-layout.rst`), and its `--record` sign-off run 1 h 7 min
+more at `-j 12`, with the own checks and views beside it taking 1 h 32 min
+in all (`runs/releases.rst` gives each earlier release's stage times).
 
 | Command | What it does |
 |---|---|
