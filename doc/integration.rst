@@ -7,54 +7,59 @@ M4 and M5 at its edges and its supply on M9 over its whole area, and runs
 on two asynchronous clocks. This page tells you what the block needs from
 the chip around it and how to use its views.
 
-Figures on this page come from the final database of the fifth pass with
-the ECO stage. That is the fifth pass's routed database (flow of commit
-029a59b, RTL of commit 8be1e9e) taken through the ECO stage of commit
-a8ae531, as recorded in the run records "Fifth pass: inner clock nets
-above the macros, slew repaired last", "ECO stage on the fifth pass" and
-"Hand-off views of the fifth pass with the ECO stage, read back at the
-top". They are taken from the sign-off run on that database, from the
-block's clock report and its own checks on that database, and from the
+Figures on this page are those of release 1.1's final database, the
+layout of the run record "Layout with the end-of-scene pop repair". It was
+built again from synthesis on the RTL of commit 5769966, which repairs the
+tiler port for pops accepted at or before an engine's op 3, and it carries
+160 spare clusters in its base layers. The figures are taken from the
+sign-off run on that database, a ``--record`` run at commit f37e17d, from
+the block's clock report and its own checks beside that run, and from the
 views that it built. Each section names which of these it uses. A figure
-that this database had not yet given is the fourth routed pass's (commit
-f6807c0), and it is labelled so.
+that release 1.1's run did not give is release 1.0.2's, and it is labelled
+so. Releases 1.0 to 1.0.2 have an older layout, the final database of the
+fifth pass with the ECO stage (run records "Fifth pass: inner clock nets
+above the macros, slew repaired last" and "ECO stage on the fifth pass").
 
-The block is signed off on this database: ``make signoff`` at commit
-ea71b58 ended in SIGNOFF PASS for ``pmm`` with an empty pending list, and
-the project's own checks passed beside it. The run at commit a8ae531 on the
-same database had given the same figures and failed only on pending rows
-that no longer matched a miss. Release 1.0 is commit ea71b58: built again
-from a clean checkout into an empty build folder, it gave the same
-databases and views, and its sign-off run under the release bars, under
-which nothing may be open, ended in SIGNOFF PASS with the same figures
-(run record "Release 1.0"). Release 1.0.1 changes the hand-off views
-alone: its timing models bound the block's own timing at every port, and
-its release run, commit cebde1a, ended in SIGNOFF PASS with the same
-figures (run record "Release 1.0.1"). Release 1.0.2 makes the models bound
-the block over the range of drivers, loads and derates that a parent can
-present (run record "Release 1.0.2"). The figures of the passing runs are these:
+Release 1.1 is signed off on this database. ``make signoff`` with
+``--record`` at commit f37e17d ended on 2026-12-27 in SIGNOFF PASS for
+``pmm``, with 29 checks passed and antenna, rebuilt, levels, faults and
+record not applicable, and the project's own checks and the views'
+comparison passed beside it. Release 1.1 is commit e139421. Its release
+run, from a clean checkout under the release bars, under which nothing may
+be open, ended in SIGNOFF PASS with 30 checks passed and the same figures,
+and every own check, the views and their comparison passed beside it (run
+record "Release 1.1"). Releases 1.0, 1.0.1 and 1.0.2 each ended in SIGNOFF
+PASS under those bars too (run records "Release 1.0", "Release 1.0.1" and
+"Release 1.0.2"). Release 1.0.2 refuses an engine's return of a page popped at or
+before that engine's op 3 and then stops switching scenes, which release
+1.1 repairs. Release 1.1's views are built as release 1.0.2's are, with
+models that bound the block over the drivers, loads and derates that a
+parent can present. The figures of release 1.1's passing run are these:
 
-- Setup is met with +5.2 ps at SS in ``func``, and hold with +4.6 ps at
+- Setup is met with +9.4 ps at SS in ``func``, and hold with +6.4 ps at
   FF. Shift mode meets both.
-- The worst slew is 0.284 ns at SS, against the 0.32 ns limit.
-- The project's own clock report gives 75.7 ps of clock skew at SS and
-  71.9 ps at FF, against the 80 ps limit.
-- The static drop is 1.72% on ``VDD`` and 2.87% on ``VSS``, against 3%.
+- The worst slew is 0.276 ns at SS, against the 0.32 ns limit.
+- The project's own clock report gives 61.6 ps of clock skew at SS and
+  58.1 ps at FF, against the 80 ps limit.
+- The static drop is 1.72% on ``VDD`` and 2.83% on ``VSS``, against 3%.
 
-The routing check passes with 0 violations, 0 opens and 0 shorts. The fakeram macros have
-typical timing views only, so every figure that depends on a macro's
-timing or power is an estimate, and it is marked so below.
+The routing check passes with 0 violations, 0 opens and 0 shorts. The
+fakeram macros have typical timing views only, so every figure that
+depends on a macro's timing or power is an estimate, and it is marked so
+below.
 
 Hand-off views
 --------------
 
 ``make views`` writes the views into ``build/pmm/views/`` from the final
 database. Each timing session holds one corner and one mode alone. The
-views of release 1.0.2, their reading at the top and its comparison with
-the block's own timing are recorded in the run record "Hand-off views of
-release 1.0.2, read back at the top". Their 890 signal ports agree in name and direction between the
-netlist, the abstract and the twelve models, and all of them carry ``VDD``
-and ``VSS`` as supply pins.
+comparison of release 1.1's views with the block's own timing is recorded
+in the run record "Layout with the end-of-scene pop repair" (section
+"Sign-off run with --record"), and the way the models are built and read
+at the top in the run record "Hand-off views of release 1.0.2, read back
+at the top". The 890 signal ports agree in name and direction between the
+netlist, the abstract and the twelve models, and the abstract and the
+models carry ``VDD`` and ``VSS`` as supply pins.
 
 .. list-table::
    :header-rows: 1
@@ -86,8 +91,8 @@ and ``VSS`` as supply pins.
      - Early paths and hold checks at the top: ``read_liberty -corner C
        -min``
    * - ``pmm.v``
-     - Final netlist with scan, clock tree and hold cells, without fill
-       and tap cells
+     - Final netlist with scan, clock tree, hold and spare cells, without
+       fill and tap cells
      - Simulation, equivalence and flat timing
    * - ``pmm_ss.spef``, ``pmm_ff.spef``, ``pmm_tt.spef``
      - Parasitics extracted from the final layout, one file per corner.
@@ -124,8 +129,10 @@ and ``VSS`` as supply pins.
 
 Sign-off checks setup at SS and hold at SS and FF. TT serves power and
 clock slew. On this database setup and hold are met at every corner in
-both modes. The worst hold path (+4.6 ps at FF) ends at the enable pin of
-a 64x28 macro, so its figure is an estimate.
+both modes. The worst setup path (+9.4 ps at SS) ends at an address pin of
+a 256x64 macro, so its figure is an estimate. The worst hold path (+6.4 ps
+at FF) runs from the input ``raster_retire_data[251]`` to its input
+register.
 
 Using the timing models
 -----------------------
@@ -169,35 +176,108 @@ of the constraints on the instance, and fails if a port reads better by
 more than 1 ps. Between them the held-out contexts reach every corner of
 the range, in data and clock transition for the setup and hold tables and
 in clock transition and load for the clock-to-output tables, and the
-comparison refuses a set of contexts that leaves a corner out. The run
-record "Hand-off views of release 1.0.2, read back at the top" lists them
-and gives release 1.0.2's reading. That reading covers six of them. The
-clock-to-output tables' corners at 2 ps with 40 fF and at 100 ps with
-0 fF were added after it and have not yet been compared on the block.
+comparison refuses a set of contexts that leaves a corner out. The table
+gives the contexts and, for release 1.1's views, the most that any row of
+a context read better at the top than in the block, at SS, FF and TT in
+both modes. Each context and derate holds 20,700 timed rows, and a
+positive figure means that the top reads better.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Context
+     - Data pins (ps)
+     - Clock pins (ps)
+     - Outputs (fF)
+     - Derate 1.0 (ps)
+     - Derate 0.95 and 1.05 (ps)
+   * - ``budget``
+     - constraints' driver
+     - constraints' driver
+     - constraints' loads
+     - -0.10
+     - -0.10
+   * - ``fast``
+     - 2
+     - 2
+     - 0
+     - +0.03
+     - +0.03
+   * - ``slow``
+     - 320
+     - 100
+     - 40
+     - +0.44
+     - +0.06
+   * - ``inner``
+     - 90
+     - 30
+     - 15
+     - +0.14
+     - +0.14
+   * - ``middle``
+     - 60
+     - 90
+     - 40
+     - +0.44
+     - +0.16
+   * - ``fast_data``
+     - 2
+     - 100
+     - 40
+     - +0.44
+     - +0.04
+   * - ``slow_data``
+     - 320
+     - 2
+     - 0
+     - +0.03
+     - +0.03
+   * - ``fast_clock_load``
+     - 2
+     - 2
+     - 40
+     - +0.44
+     - +0.03
+   * - ``slow_clock_bare``
+     - 320
+     - 100
+     - 0
+     - +0.06
+     - +0.06
+
+The highest reading, +0.44 ps, is the setup check of
+``raster_dispatch_data[356]`` (falling) at FF in ``func``, under the 1 ps
+bar. ``fast_clock_load`` and ``slow_clock_bare`` are the clock-to-output
+tables' corners at 2 ps with 40 fF and at 100 ps with 0 fF. Release
+1.0.2's comparison read the other six held-out contexts only, and release
+1.1's is the first to read all eight.
 
 Each input's setup and hold values are tables over the transition at the
 pin and at its clock pin, and each output's clock-to-output delays are
 tables over the transition at the clock pin and the load. The tables' points
 are the block's own timing at a grid of contexts: nine data transitions
 from 0 to 360 ps, three clock transitions (0, 50 and 130 ps) and seven
-loads from 0 to 56 fF. Between the points the timer interpolates. At the
-held-out contexts of release 1.0.2's run the top read at most 0.45 ps
-better than the block. Each arc's table is then moved as a whole by what
-the top still read better at the budget context. There the constraints'
-``BUFx4_ASAP7_75t_R`` drives ``clk`` and ``cfg_clk`` and delays the clock
-at the pin by 10 to 11 ps at SS. The block's budgets count from its own
+loads from 0 to 56 fF. Between the points the timer interpolates. Each
+arc's table is then moved as a whole by what the top still read better at
+the budget context. There the constraints' ``BUFx4_ASAP7_75t_R`` drives
+``clk`` and ``cfg_clk`` and delays the clock at the pin, by 10 to 11 ps at
+SS in release 1.0.2's reading. The block's budgets count from its own
 registers, which that delay moves with the rest, while the top's budgets
 count from virtual clocks at a fixed latency, so the top read input setup
-and output hold that much better there. The move leaves that much
-pessimism at every other context, up to 14.2 ps of input setup and
-10.6 ps of output hold at SS, in both modes.
+and output hold that much better there. In release 1.1's models the move
+reaches 14.5 ps of input setup and 10.8 ps of output hold at SS, and it
+leaves about that much pessimism at every other context. At a derate of
+1.0 the comparison reads up to 14.6 ps of input setup and 11.0 ps of
+output hold worse at the top than in the block at SS, in both modes.
 
 The 5% derates of ``pmm_func.sdc`` and ``pmm_shift.sdc`` reach the
-block's clock-to-output delays if you leave them on the instance. That
-costs up to 35.1 ps of output setup and 33.2 ps of output hold at SS on
-``raster_retire_ready[7]``, whose clock-to-output delay
-reaches 700 ps, and up to 22.8 ps at FF and 26.9 ps at TT on
-``scan_out[3]``, on top of the block's own derates, and nothing on the inputs, whose setup and
+block's clock-to-output delays if you leave them on the instance. In
+release 1.1's comparison that costs up to 34.1 ps of output setup and
+32.3 ps of output hold at SS on ``raster_retire_ready[1]``, whose
+clock-to-output delay is about 680 ps at 40 fF, and up to 21.1 ps at FF on
+``scan_out[7]`` and 25.4 ps at TT on ``raster_retire_ready[1]``, on top of
+the block's own derates. It costs nothing on the inputs, whose setup and
 hold values take no derate.
 
 Keep these limits of the models in mind:
@@ -227,10 +307,14 @@ mix of a cluster, the reasons for it and the rules that a fix must follow.
 Each cluster is three rows about 2.75 um wide and holds two NAND2x1, two
 NOR2x1, two INVx1, a BUFx2, an AO21x1, an AOI21x1, an OAI21x1, an AO22x1, an
 XOR2x2, two SDFHx1, an ICGx2 and the TIELOx1 that ties the rest, all LVT.
-Every standard cell of the block has a complete cluster within 30 um.
+Release 1.1 has 160 clusters, 2,560 spare cells in all, which are 1.79% of
+its 142,990 standard cells (fill, taps and decaps aside). Every
+standard cell of the block has a complete cluster within 30 um, and none
+is farther than 26.89 um from one (``make check-spares``).
 
-``pmm_spares.tsv`` lists every spare, one line each, after a line that
-names its generator and database. Instances are named
+``pmm_spares.tsv`` lists every spare, one line each (2,560 lines), after a
+comment line that names its generator and database and a header line that
+names the columns. Columns are separated by tabs. Instances are named
 ``spare_cNNN_KIND_I`` (cluster ``NNN``, the ``I``-th cell of its kind), and
 each cluster's tie net is ``spare_cNNN_tie``. The origin is the
 instance's lower-left corner in um from the die's lower-left corner.
@@ -241,7 +325,7 @@ instance's lower-left corner in um from the die's lower-left corner.
    * - Column
      - Content
    * - ``cluster``
-     - Cluster number
+     - Cluster number, without the leading zeros of the instance name
    * - ``instance``
      - Instance name
    * - ``kind``
@@ -255,7 +339,8 @@ instance's lower-left corner in um from the die's lower-left corner.
      - The cluster's tie net, which holds every input of the cell but a
        flop's clock
    * - ``clock_net``
-     - For a flop, the leaf of the ``clk`` tree that clocks it
+     - For a flop, the leaf of the ``clk`` tree that clocks it, and ``-``
+       for every other cell
 
 To use a spare, pick the nearest cluster to the logic that you change
 (sort the map by distance from the cells that the fix touches), take the
@@ -276,10 +361,10 @@ Pins
 Every signal pin is a 0.024 x 0.192 um shape on the edge, on a 0.048 um
 grid. North and south pins are on M5, west and east pins on M4. Spans are
 measured along the edge from the lower-left corner. The spans below were
-read back from this database's abstract, which is the same file as the
-fourth pass's, and every pin lies on the edge, layer and span that the
-floorplan gives it. The north edge holds 88 pins, the south edge 656, the
-west edge 113 and the east edge 33.
+read back from release 1.1's abstract. Sign-off's ``frozen`` check finds
+the outline, the pins and their order unchanged from release 1.0.2. The
+north edge holds 88 pins, the south edge 656, the west edge 113 and the
+east edge 33.
 
 .. list-table::
    :header-rows: 1
@@ -359,50 +444,52 @@ x = 50 + 50i um and y = 50 + 50j um. Each bump feeds the nearest M9 stripe
 of its rail at the bump's height, one point per bump, which gives
 24 ``VDD`` and 20 ``VSS`` points on this database's stripes. The drop
 analysis takes every instance's power on the workload below and adds to
-each macro the figure that the limits give its shape (a 32x46 register
-file draws 4.4 mW from its Liberty view and gets 0.5 mW more, for
-example), 122 mW in all. On this database sign-off measured a worst drop
-of 12.0 mV (1.72%) on ``VDD`` and 20.1 mV (2.87%) on ``VSS``, against 3%,
-the same as on the fourth routed pass. These figures are estimates, since
-the macros' share of the power rests on their typical views and the
-limits' figures. The drop budget and the grid that follows from it are in
-the specification (Supply drop budget). Your chip's own drop adds to the
+each macro the figure that the limits give its shape, 123 mW in all. For
+example, in release 1.0.2's power table a 32x46 register file drew 4.4 mW
+from its Liberty view, and it gets 0.5 mW more. On this database sign-off
+measured a worst drop of 12.0 mV (1.72%) on ``VDD``, at a 32x46 register
+file of the dispatcher, and 19.8 mV (2.83%) on ``VSS``, against 3%
+(release 1.0.2: 1.72% and 2.87%). These figures are estimates, since the
+macros' share of the power rests on their typical views and the limits'
+figures. The drop budget and the grid that follows from it are in the
+specification (Supply drop budget). Your chip's own drop adds to the
 block's, so the block's share must be counted against the chip's total.
 
 On the testbench's sustained workload (6,898 ns at TT, 800 MHz) the block
-draws 99.7 mW from its instances' Liberty views. This is the sum of the
-instance table that the sign-off power check wrote on this database (87.0
-mW internal, 9.6 mW switching, 3.1 mW leakage). The check's own total,
-121.9 mW, adds the 22.2 mW that the limits give the 22 macros on top of
-their views (4 x 2.0, 8 x 1.2, 8 x 0.5 and 2 x 0.3 mW); plan the supply
-for that total. The fourth routed pass's table gave the same 99.7 mW. It is an
-estimate because the macros' power comes from their typical fakeram views,
-and the eight 32x46 register files alone draw 35.5 mW of it. The table
-below groups the instances by cell class. Macros are the 22 fakeram
-instances, and the clock network is the tree's buffers and loads, the clock
-gate and its delay stage, found by their instance names. That split can
-differ a little from a timer's own grouping of the clock network.
+draws 100.8 mW from its instances' Liberty views. This is the sum of what
+the sign-off power check reports on this database (87.9 mW internal,
+9.9 mW switching, 3.1 mW leakage). The check's own total, 123.0 mW, adds
+the 22.2 mW that the limits give the 22 macros on top of their views
+(4 x 2.0, 8 x 1.2, 8 x 0.5 and 2 x 0.3 mW), so plan the supply for that
+total. Release 1.0.2 drew 99.7 mW, or 121.9 mW with the macros' share. The
+figure is an estimate because the macros' power comes from their typical
+fakeram views. In release 1.0.2 the eight 32x46 register files alone drew
+35.5 mW of it. The table below gives the power check's own groups, less
+the limits' 22.2 mW for the macros. Release 1.0.2's column grouped its
+instance table by instance names instead (the clock network as the tree's
+buffers and loads, the clock gate and its delay stage), which can put a
+few cells in another group than the timer does.
 
 .. list-table::
    :header-rows: 1
 
    * - Group
-     - Power (mW)
-     - Fourth routed pass (mW)
+     - Release 1.1 (mW)
+     - Release 1.0.2 (mW)
    * - Macros (estimate)
      - 67.5
      - 67.5
    * - Sequential cells
-     - 15.1
+     - 15.6
      - 15.1
    * - Clock network
+     - 12.0
      - 11.3
-     - 11.4
    * - Combinational cells
      - 5.8
-     - 5.7
+     - 5.8
    * - Total (of which leakage)
-     - 99.7 (3.1)
+     - 100.8 (3.1)
      - 99.7 (3.1)
 
 Clocks
@@ -413,11 +500,13 @@ asynchronous to each other, and no port path runs between them. The
 block's tree places every sink, flops and macro clock pins alike, within
 the 350 ps insertion limit. The block's clock report on this database
 measures from the ``clk`` pin, with the budgeted port driver and without
-derates. It gives the flops 239.9 to 315.6 ps at SS and 163.1 to 235.0 ps
-at FF, and the macros' clock pins at most 309.9 ps at SS and 229.8 ps at
-FF (estimates). The spread over all ``clk`` sinks is 75.7 ps at SS and
-71.9 ps at FF, within the 80 ps limit. ``cfg_clk`` reaches its flops at
-56.2 to 66.3 ps at SS and 36.9 to 44.0 ps at FF.
+derates. It gives the flops 235.8 to 297.0 ps at SS and 159.8 to 217.9 ps
+at FF, and the macros' clock pins at most 297.4 ps at SS and 216.0 ps at
+FF (estimates). The flops include the 320 spare flops, which are clocked
+from leaves of the tree. The spread over all ``clk`` sinks is 61.6 ps at
+SS and 58.1 ps at FF, within the 80 ps limit. ``cfg_clk`` reaches its 66
+flops at 56.1 to 64.1 ps at SS and 35.7 to 42.1 ps at FF, a spread of
+8.0 ps and 6.3 ps.
 
 .. list-table::
    :header-rows: 1
@@ -427,34 +516,37 @@ FF (estimates). The spread over all ``clk`` sinks is 75.7 ps at SS and
      - SS, min to max (ps)
      - FF, min to max (ps)
    * - Flops
-     - 15,963
-     - 239.9 to 315.6
-     - 163.1 to 235.0
+     - 16,403
+     - 235.8 to 297.0
+     - 159.8 to 217.9
    * - 256x128 macros (estimate)
      - 4
-     - 271.8 to 309.9
-     - 195.5 to 229.8
+     - 260.0 to 279.4
+     - 182.4 to 196.0
    * - 256x64 macros (estimate)
      - 8
-     - 257.2 to 286.3
-     - 180.0 to 201.9
+     - 262.6 to 296.6
+     - 184.1 to 216.0
    * - 32x46 register files (estimate)
      - 16
-     - 249.6 to 285.7
-     - 175.2 to 199.7
+     - 256.1 to 297.4
+     - 180.0 to 212.8
    * - 64x28 macros (estimate)
      - 2
-     - 281.9 to 300.8
-     - 207.9 to 221.2
+     - 262.6 to 278.5
+     - 186.0 to 196.6
 
 The models carry the tree as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` on ``clk`` and ``cfg_clk``, without derates and
-without a port driver, the same in both modes. The ``clk`` tree therefore reads 13.5 to 16.5 ps
-below the clock report at SS and 6.5 to 7.7 ps below it at FF, and the
-``cfg_clk`` tree 13.1 to 14.6 ps below it at SS. The budget reference is
-the register nearest the mean arrival, with the block's derates. The table
-gives both from this database's models and constraints for the top; the
-shift models measure the same reference arrivals as the functional ones.
+without a port driver, the same in both modes. The table gives them for a
+rising edge, which the clock report also measures. The ``clk`` tree
+therefore reads 13.7 to 17.2 ps below the clock report at SS and 6.7 to
+7.8 ps below it at FF, and the ``cfg_clk`` tree 13.7 to 15.0 ps below it
+at SS. The falling-edge arcs are longer (238.7 to 303.0 ps on ``clk`` at
+SS). The budget reference is the register nearest the mean arrival, with
+the block's derates. The table gives both from this database's models and
+constraints for the top, and the shift models measure the same reference
+arrivals as the functional ones.
 
 .. list-table::
    :header-rows: 1
@@ -465,38 +557,38 @@ shift models measure the same reference arrivals as the functional ones.
      - ``cfg_clk`` tree (ps)
      - ``cfg_clk`` reference (ps)
    * - SS
-     - 226.4 to 299.1
-     - 229.4, 267.8
-     - 43.1 to 51.7
-     - 42.5, 51.5
+     - 222.1 to 280.2
+     - 230.7, 268.4
+     - 42.4 to 49.1
+     - 41.5, 50.0
    * - FF
-     - 156.6 to 227.3
-     - 165.0, 192.3
-     - 31.1 to 37.8
-     - 31.3, 37.5
+     - 153.1 to 210.1
+     - 165.7, 191.6
+     - 29.8 to 35.8
+     - 30.1, 35.5
    * - TT
-     - 180.7 to 250.6
-     - 187.1, 217.1
-     - 35.1 to 42.2
-     - 35.1, 41.8
+     - 176.6 to 233.1
+     - 187.7, 217.3
+     - 34.0 to 40.1
+     - 34.0, 40.5
 
 The GPU balances its blocks to 350 ps. The port budgets count from the
 block's mean register arrival, so balance ``clk`` so that this arrival
-(248.6 ps after the pin at SS, the midpoint of the reference's early and
+(249.6 ps after the pin at SS, the midpoint of the reference's early and
 late arrival without a port driver) lines up with the registers across
 each interface, not the latest sink. With the budgeted port driver, as
-sign-off times it, the reference register gets its clock at 263.7 ps at
-SS. A tree builder that balances to the model's ``max_clock_tree_path``
-(299.1 ps at SS), as OpenROAD's does, puts the block's mean arrival about
-50 ps ahead of the registers that it balances it with. Allow for that in
-the top's tree. ``cfg_clk`` needs no balancing against ``clk``.
+sign-off times it, the block's port registers get their clock at 264.9 ps
+at SS on average. A tree builder that balances to the model's
+``max_clock_tree_path`` (280.2 ps at SS), as OpenROAD's does, puts the
+block's mean arrival about 30 ps ahead of the registers that it balances
+it with. Allow for that in the top's tree. ``cfg_clk`` needs no balancing
+against ``clk``.
 
 Port budgets
 ------------
 
-The budgets are those of this database's ``pmm_func.sdc`` and
-``pmm_shift.sdc``, which differ from the fourth pass's only in the
-reference arrivals. Every input and output delay counts from the clock
+The budgets are those of release 1.1's ``pmm_func.sdc`` and
+``pmm_shift.sdc``. Every input and output delay counts from the clock
 arrival at the register nearest the block's mean, and its minimum is 0.
 The uncertainty is 30 ps for setup and 8 ps for hold. Every input is
 driven by a ``BUFx4_ASAP7_75t_R``. Every output comes from a register,
@@ -561,11 +653,16 @@ Tcl variable ``pmm_corner`` to ``ss``, ``ff`` or ``tt`` before you read
 them (``ss`` if you do not), and read them again when you change corner.
 Output budgets read that way are stricter than at sign-off. The virtual
 clock captures a setup check at the reference's early arrival without a
-port driver (229.4 ps at SS), where sign-off captures at 263.7 ps. In the
-reading of this database's views, output setup slack at SS was 56.6 to
-77.5 ps lower on the ``clk`` outputs and 35.0 ps lower on the ``reg_``
-outputs than at sign-off (36.3 to 45.3 ps and 18.4 ps at FF), and part of
-that difference was not traced.
+port driver (230.7 ps at SS), where sign-off's port registers get their
+clock at 264.9 ps on average. In release 1.1's comparison at the budget
+context, with a derate of 1.0 on the instance, output setup slack at SS
+read 10.5 to 12.1 ps lower at the top than in the block's own timing,
+which equals sign-off's, on the ``clk`` outputs and the scan outputs, and
+10.3 to 10.5 ps lower on the ``reg_`` outputs (5.2 to 6.5 ps and 5.1 to
+5.2 ps at FF). That is about the delay of the budgeted clock driver at the
+block's pins, which the virtual clocks do not see (run record "Hand-off
+views of release 1.0.2, read back at the top", section "Where the
+pessimism lies").
 
 Modes and scan
 --------------
@@ -575,14 +672,13 @@ The block has two modes. In ``func``, ``scan_en`` is 0. In ``shift``,
 clocks run at 10 ns. Clock gates take ``scan_en`` as their test enable, so
 every register shifts.
 
-There are 16 chains, from ``scan_in[k]`` to ``scan_out[k]``, with 16,021
+There are 16 chains, from ``scan_in[k]`` to ``scan_out[k]``, with 16,141
 registers in all. No chain crosses a clock domain, and the eight
 synchronizer stages (both flops of each ``pmm_sync`` and the first two
 stages of each ``pmm_reset_sync``) are on no chain. From release 1.1 the
-spare flops (two in each spare cluster, 316 in all) are on no chain
-either, and hold 0. The table gives the
-chains of this database's final netlist, as ``make scan-flush`` traced
-and measured them.
+spare flops (two in each spare cluster, 320 in all) are on no chain
+either, and hold 0. The table gives the chains of this database's final
+netlist, as ``make scan-flush`` traced and measured them.
 
 .. list-table::
    :header-rows: 1
@@ -593,11 +689,11 @@ and measured them.
      - Output
    * - 0
      - ``clk``
-     - 1,063
+     - 1,071
      - inverted
    * - 1 to 14
      - ``clk``
-     - 1,064 each
+     - 1,072 each
      - as shifted in
    * - 15
      - ``cfg_clk``
@@ -611,8 +707,8 @@ its chain has registers. Every stage is an ``SDFHx1``, which has only
 ``QN``, so the chain's own inverters decide its polarity, as given in the
 table. ``make scan-flush`` shifts a pattern through every chain of the
 final netlist and checks it. On this database it passes on all 16 chains
-in 1,368 cycles, and ``make check-cells`` finds the same chains in the
-routed database, with 0 of the 16,021 scan registers missing and none on
+in 1,397 cycles, and ``make check-cells`` finds the same chains in the
+routed database, with 0 of the 16,141 scan registers missing and none on
 two chains.
 
 Resets
@@ -673,7 +769,7 @@ Register port
 
 The register port is a four-phase handshake on levels in the ``cfg_clk``
 domain, with a 12-bit byte address and 32-bit data, as the RTL of commit
-8be1e9e implements it. You raise ``reg_req`` with ``reg_write``,
+5769966 implements it. You raise ``reg_req`` with ``reg_write``,
 ``reg_addr`` and ``reg_wdata`` stable, the block raises ``reg_ack`` with
 ``reg_error`` and ``reg_rdata``, you lower ``reg_req``, and the block
 lowers ``reg_ack``. An access takes about 8 ``cfg_clk`` cycles. A host

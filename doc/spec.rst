@@ -149,16 +149,17 @@ Size
 first synthesis to the value whose cell count comes nearest the estimate of
 50,000 cells. Synthesis gave 145,498 logic cells at 64, 133,526 at 48 and
 113,183 at 32, so ``MACROTILES`` is 32. The planned size is corrected to the
-measured one: in the fourth routed pass (the ranking registers of commit
-8be1e9e) the flat synthesis gives 117,098 logic cells and 16,029 flip-flops,
-2.3 times the estimate, with the function unchanged.
+measured one: in release 1.1 (the tiler port of commit 5769966) the flat
+synthesis gives 118,277 logic cells and 16,149 flip-flops, 2.4 times the
+estimate, with the function unchanged.
 The macrotile fields stay 6 bits wide whatever its value.
 
 The flow synthesizes ``pmm`` flat, so its netlist does not tell the units
 apart. ``make unit-size`` synthesizes the same RTL with the flow's settings
 but keeps each unit as its own module, and writes ``reports/unit_size.txt``
 in the build folder. Logic cells leave out buffers, ties and macros, as the
-size check counts them. The figures below are from the fourth routed pass.
+size check counts them. The figures below are from the synthesis of
+release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -173,29 +174,29 @@ size check counts them. The figures below are from the fourth routed pass.
    * - Record banks
      - ``pmm_record_bank``
      - 8
-     - 49,851
-     - 41.9%
+     - 50,126
+     - 41.6%
      - 8,119
      - 8
    * - Macrotile tracker
      - ``pmm_tracker``
      - 1
-     - 32,512
-     - 27.3%
+     - 33,046
+     - 27.4%
      - 3,837
      - 2
    * - Ranking
      - ``pmm_rank``
      - 1
      - 15,189
-     - 12.8%
+     - 12.6%
      - 1,424
      - 0
    * - Free stacks
      - ``pmm_free_stack``
      - 2
      - 9,823
-     - 8.3%
+     - 8.1%
      - 1,120
      - 4
    * - Tile dispatcher
@@ -209,22 +210,22 @@ size check counts them. The figures below are from the fourth routed pass.
      - ``pmm_retire_port``
      - 1
      - 2,833
-     - 2.4%
+     - 2.3%
      - 312
-     - 0
-   * - Update crossbar
-     - ``pmm_update_xbar``
-     - 1
-     - 2,236
-     - 1.9%
-     - 118
      - 0
    * - Tiler port
      - ``pmm_tiler_port``
      - 1
-     - 1,672
-     - 1.4%
-     - 345
+     - 2,433
+     - 2.0%
+     - 465
+     - 0
+   * - Update crossbar
+     - ``pmm_update_xbar``
+     - 1
+     - 2,232
+     - 1.9%
+     - 118
      - 0
    * - Register port
      - ``pmm_regs``, ``pmm_reg_bridge``
@@ -243,23 +244,23 @@ size check counts them. The figures below are from the fourth routed pass.
    * - Sum of the units
      -
      -
-     - 119,032
+     - 120,598
      - 100%
-     - 16,206
+     - 16,326
      - 22
    * - Flat synthesis (``make synth``)
      -
      -
-     - 117,098
+     - 118,277
      -
-     - 16,029
+     - 16,149
      - 22
 
 The record banks (their coalescing queues, write-back buffers and
 link-effect queues), the tracker's per-macrotile update logic and the
-ranking network hold 82% of the logic cells and 83% of the flip-flops. One
-record bank comes to about 6,230 logic cells and 1,015 flip-flops. The sum
-of the units is 1.7% above the flat netlist in logic cells and 1.1% in
+ranking network hold 82% of the logic cells and of the flip-flops. One
+record bank comes to about 6,270 logic cells and 1,015 flip-flops. The sum
+of the units is 2.0% above the flat netlist in logic cells and 1.1% in
 flip-flops, because constants and unused outputs are not propagated across a
 kept unit boundary. Read the table for the split between units and the flat
 netlist for the size of the block.
