@@ -198,6 +198,15 @@ clock tree the clocks are ideal, so hold figures there are not final.
      - 0
      - 0 router markers; DRC and routing check pass
      - 31,810
+   * - `Release 1.1 <release-1.1.rst>`_, commit e139421 in the build
+       folder of its layout
+     - release bars: SIGNOFF PASS
+     - +9.4 at sign-off
+     - 0
+     - +6.4 at FF at sign-off
+     - 0
+     - 0 router markers; DRC and routing check pass
+     - 31,810
 
 Cell area includes the 12,229 um2 of macros.
 

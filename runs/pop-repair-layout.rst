@@ -226,7 +226,9 @@ were run again alone).
 
 Every own check passed (make exited 0). The clock report notes the SS
 skew as 1.6 ps over the design's own target of 60 ps, under the limit of
-80 ps.
+80 ps. The whole clock report, at SS and FF, as the
+``--record`` run's ``make check-clock`` wrote it, is kept in
+``runs/clock-report-1.1.txt``.
 
 The picture of this layout, drawn by ``make image`` with the spare
 clusters in green:
@@ -323,5 +325,6 @@ eight held-out contexts (``fast``, ``slow``, ``inner``, ``middle``,
 of output hold.
 
 ``runs/signoff.csv`` was written by this run and is committed with this
-record. The release run of 1.1 follows, from a clean checkout of the
-release commit, and is recorded in ``runs/release-1.1.rst``.
+record. The release run of 1.1, from a clean checkout of the release
+commit e139421, ended in SIGNOFF PASS with the same figures (`Release 1.1
+<release-1.1.rst>`_).

@@ -1,13 +1,16 @@
 Releases
 ========
 
-Every release so far carries one layout, the fifth pass with the ECO stage
+Releases 1.0 to 1.0.2 carry one layout, the fifth pass with the ECO stage
 (`ECO stage on the fifth pass <eco-fifth.rst>`_). That is the fifth pass's
 routed database (`Fifth pass <route-fifth.rst>`_, RTL of commit 8be1e9e)
 taken through the ECO stage, which commit a8ae531 made part of the default
 build. Releases 1.0.1 and 1.0.2 change the hand-off views and the rules
-that build them, and no input of a flow stage, so all three releases have
-the same databases and the same sign-off figures.
+that build them, and no input of a flow stage, so those three releases
+have the same databases and the same sign-off figures. Release 1.1 has a
+layout of its own, built again from synthesis with the tiler port's repair
+and the spare cells (`Layout with the end-of-scene pop repair
+<pop-repair-layout.rst>`_).
 
 The release run
 ---------------
@@ -22,7 +25,8 @@ open, and its ``record`` check compares the run's figures with
 ``--record``, because a release compares its figures with the record, so
 every release run is made with ``--release`` alone. The record that it
 compares with is the one that the ``--record`` runs at a8ae531 and ea71b58
-wrote. The project's own checks and the hand-off views run beside the
+wrote for releases 1.0 to 1.0.2, and the one that the ``--record`` run at
+f37e17d wrote on release 1.1's layout. The project's own checks and the hand-off views run beside the
 sign-off run.
 
 Release 1.0
@@ -104,7 +108,7 @@ better at a held-out context (``reg_wdata[2]`` setup at SS).
 Release 1.0.2
 -------------
 
-Release 1.0.2 is commit d99cf68, the current release. Its record is
+Release 1.0.2 is commit d99cf68. Its record is
 `Release 1.0.2 <release-1.0.2.rst>`_, committed in 0c42567.
 
 Release 1.0.2 makes the timing models bound the block over the drivers,
@@ -145,3 +149,57 @@ and each of its 20 bad inputs failed as it must.
 The contexts that this comparison leaves out, and the models' pessimism
 away from the budget context, remain open. `Hand-off views <views.rst>`_
 gives both.
+
+Release 1.1
+-----------
+
+Release 1.1 is commit e139421, the current release. Its record is
+`Release 1.1 <release-1.1.rst>`_.
+
+Release 1.1 mends the end-of-scene pop defect of release 1.0.2. A pop
+accepted at or before the edge that accepts an engine's op 3 is served
+from the slot that the op 3 ends, and release 1.0.2 refused the engine's
+return of that page in the next scene with error ``owner``, after which
+the slot could never become idle and the block stopped switching scenes.
+Commit 5769966 lets the engine return such a page with link and seal of
+increment 0, and the block frees it into its own slot (interface, section
+"Link channel"). The testbench's ``end_pops`` test fails on release
+1.0.2's tiler port and passes on the new one. Release 1.1 also carries 160
+spare clusters, 2,560 cells or 1.79% of the standard cells, in the base
+layers for a later fix in the metal layers alone (specification, section
+"Spare cells"), with their own check and map.
+
+Both changes reach the netlist and the placement, so the layout was built
+again from synthesis on this machine, in an empty build folder, from the
+committed files of commit 5769966 (`Layout with the end-of-scene pop
+repair <pop-repair-layout.rst>`_). The stages to the GDS took about
+4 h 25 min:
+
+=============================  ============
+Stage                          Time
+=============================  ============
+Synthesis                      12 min
+Floorplan                      3 min
+Placement with spares          12 min
+Clock tree                     13 min
+Global route                   49 min
+Detailed route                 1 h 25 min
+Extraction                     4 min
+ECO stage                      1 h 16 min
+Final stage and GDS            1 min
+=============================  ============
+
+The ECO stage's time includes a first route attempt that stopped on a pin
+without an access point and the script's second attempt. The ``--record``
+sign-off run at f37e17d ended in SIGNOFF PASS with 29 checks and wrote
+``runs/signoff.csv``. The release run at e139421, from a clean checkout in
+the same build folder, kept every stage by its hash, ended in SIGNOFF PASS
+under the release bars with 30 checks passed and the same figures, and
+every own check, the views and their comparison passed beside it. The
+views were made again in the run and equal the ``--record`` run's but for
+the SPEF files' dates. Their comparison read no port more than 0.44 ps
+better at the top, at the budget context and eight held-out contexts, each
+at two derates. ``make checks-bad`` then passed in full, and each of its 29
+bad inputs failed as it must. Setup (+9.4 ps), hold (+6.4 ps), skew
+(61.6 ps) and insertion (at most 297.4 ps) are all better than in release
+1.0.2.

@@ -8,22 +8,17 @@ partial renders when a free list runs low, and dispatches tile IDs to the
 raster cores. It is one flat block, `pmm`, in ASAP7 at 800 MHz with 22 SRAM
 macros.
 
-The current release is **1.0.2**, commit d99cf68. Its release run ended
-in SIGNOFF PASS under `signoff`'s `--release` bars, so the block is signed
-off. The run is recorded in `runs/release-1.0.2.rst` (commit 0c42567).
-Release 1.0.2 has the end-of-scene pop defect: an engine's return of a page
-popped at or before its op 3 is refused with error `owner`, and the block
-then stops switching scenes.
-
-**Release 1.1 mends that defect and carries spare cells in the base
-layers.** Its layout, built again from synthesis on the RTL of commit
-5769966 (`runs/pop-repair-layout.rst`), ended in SIGNOFF PASS in the
-`--record` sign-off run at commit f37e17d (29 checks passed; antenna,
-rebuilt, levels, faults and record not applicable), with every own check,
-the hand-off views and their comparison passing beside it. The commit that
-first carries this paragraph is release 1.1's release commit. Its release
-run is recorded in `runs/release-1.1.rst`; until that record gives its
-verdict, release 1.0.2 stays the current release.
+The current release is **1.1**, commit e139421. Its release run ended in
+SIGNOFF PASS under `signoff`'s `--release` bars (30 checks passed;
+antenna, rebuilt, levels and faults not applicable), with every own
+check, the hand-off views and their comparison passing beside it and
+`make checks-bad` passing in full after it, so the block is signed off.
+The run is recorded in `runs/release-1.1.rst`. Release 1.1 mends the
+end-of-scene pop defect of release 1.0.2 (an engine's return of a page
+popped at or before its op 3 was refused with error `owner`, and the block
+then stopped switching scenes) and carries spare cells in the base layers.
+Its layout was built again from synthesis on the RTL of commit 5769966
+(`runs/pop-repair-layout.rst`).
 
 ![Routed layout of release 1.1](runs/images/routed-1.1.png)
 
@@ -43,7 +38,7 @@ Releases 1.0 to 1.0.2 carry the layout drawn in `runs/images/routed.png`.
 | 1.0 | ea71b58 | First release, the signed-off fifth pass with the ECO stage built again from an empty build folder | SIGNOFF PASS under `--release`, 29 checks | `runs/release-1.0.rst`, commit 90b7979 |
 | 1.0.1 | cebde1a | Hand-off views with a late and an early timing model per corner and mode, fitted to the block's own port timing | SIGNOFF PASS under `--release`, 29 checks | `runs/release-1.0.1.rst`, commit a46611e |
 | 1.0.2 | d99cf68 | Hand-off views that bound the block over the transitions, loads and derates that a parent can present, and extraction redone on a change of content rather than date | SIGNOFF PASS under `--release`, 29 checks | `runs/release-1.0.2.rst`, commit 0c42567 |
-| 1.1 | the commit that first carries this row | The tiler port's repair of pops at an engine's op 3 (commit 5769966), spare cells in the base layers, and a layout built again from synthesis | release run to come; the `--record` run at f37e17d ended in SIGNOFF PASS, 29 checks | `runs/release-1.1.rst` (to come) |
+| 1.1 | e139421 | The tiler port's repair of pops at an engine's op 3 (commit 5769966), spare cells in the base layers, and a layout built again from synthesis | SIGNOFF PASS under `--release`, 30 checks | `runs/release-1.1.rst`, committed after e139421 |
 
 No input of a flow stage changed from 1.0 to 1.0.2, so those releases have
 the same databases and sign-off figures. Release 1.1 changes the RTL and
@@ -54,7 +49,8 @@ describes how each release was made and what it fixed.
 
 Figures are those of release 1.1's layout (`runs/pop-repair-layout.rst`),
 from the `--record` sign-off run at commit f37e17d (SIGNOFF PASS, on
-2026-12-27) and from the project's own checks beside it; the RTL is that
+2026-12-27) and from the project's own checks beside it, which the release
+run at e139421 repeated with the same figures; the RTL is that
 of commit 5769966, and every flow input from synthesis to the GDS is that
 commit's. Testbench figures are from the same run (Verilator, twelve
 runs). Timing is at SS with the locked uncertainties and 5% derates.
@@ -94,26 +90,25 @@ Release 1.0.2's figures are given where they moved.
 
 ## Size by unit
 
-From `make unit-size` on the fourth pass's synthesis (each unit kept as its
-own module; logic cells leave out buffers, ties and macros). That flat
-netlist had 117,098 logic cells and 16,029 flip-flops; the units sum 1.7%
-and 1.1% above it, since constants do not cross a kept boundary. The
-synthesis of release 1.1 (commit 5769966) has 118,277 logic cells and
-16,149 registers; the growth comes from the tiler port's repair
-(commit 5769966), whose carried-page lists add 112 flops; `make unit-size` was not run on it, so the table is the fourth
-pass's. The specification (Size) gives the whole table.
+From the two commands of `make unit-size` (`scripts/unit_size.tcl`, then
+`scripts/unit_size.py` against the flat netlist), run outside `make` on the
+RTL of commit 5769966 while the build folder was in use. Each unit is kept
+as its own module, and logic cells leave out buffers, ties and macros. The
+flat netlist has 118,277 logic cells and 16,149 flip-flops; the units sum
+2.0% and 1.1% above it, since constants do not cross a kept boundary. The
+specification (Size) gives the whole table.
 
 | Unit | Instances | Logic cells | Share | Flip-flops | Macros |
 |---|---|---|---|---|---|
-| Record banks | 8 | 49,851 | 41.9% | 8,119 | 8 |
-| Macrotile tracker | 1 | 32,512 | 27.3% | 3,837 | 2 |
-| Ranking | 1 | 15,189 | 12.8% | 1,424 | 0 |
-| Free stacks | 2 | 9,823 | 8.3% | 1,120 | 4 |
+| Record banks | 8 | 50,126 | 41.6% | 8,119 | 8 |
+| Macrotile tracker | 1 | 33,046 | 27.4% | 3,837 | 2 |
+| Ranking | 1 | 15,189 | 12.6% | 1,424 | 0 |
+| Free stacks | 2 | 9,823 | 8.1% | 1,120 | 4 |
 | Tile dispatcher | 1 | 3,002 | 2.5% | 548 | 8 |
-| Retire admission | 1 | 2,833 | 2.4% | 312 | 0 |
-| Update crossbar | 1 | 2,236 | 1.9% | 118 | 0 |
+| Retire admission | 1 | 2,833 | 2.3% | 312 | 0 |
+| Tiler port | 1 | 2,433 | 2.0% | 465 | 0 |
+| Update crossbar | 1 | 2,232 | 1.9% | 118 | 0 |
 | Register port and bridge | 1 each | 1,892 | 1.6% | 377 | 0 |
-| Tiler port | 1 | 1,672 | 1.4% | 345 | 0 |
 | Top level | 1 | 22 | 0.0% | 6 | 0 |
 
 ## Closed and open
@@ -133,11 +128,10 @@ shares, scan chains, spare cells). The hand-off views of that layout read
 no port more than 0.44 ps better at a top than the block's own timing, at
 the budget context and eight held-out contexts, at every corner and mode,
 and the block's timing equals the sign-off run's (`views-block-signoff`).
-The release runs of 1.0, 1.0.1 and 1.0.2 each ended in SIGNOFF PASS under
-`--release`. Each own check is seen to fail on its bad input from
-`tests/cases/` (`make checks-bad`, last run in full at commit d99cf68
-after the release run of 1.0.2; the spare check's bad inputs, added
-after it, run in CI).
+The release runs of 1.0, 1.0.1, 1.0.2 and 1.1 each ended in SIGNOFF PASS
+under `--release`. Each own check is seen to fail on its bad input from
+`tests/cases/` (`make checks-bad`, last run in full at commit e139421
+after the release run of 1.1, 29 bad inputs).
 
 The RTL is frozen at commit f600b4a. A later RTL change gives its reason
 (a report, a review finding or a failing test) in its commit message; commit
@@ -150,10 +144,6 @@ test shows.
 
 Open:
 
-- Release 1.1's release run, from a clean checkout of its release commit,
-  and `make checks-bad` in full after it (`runs/release-1.1.rst`). Until
-  they end, release 1.0.2, which has the pop defect, is the current
-  release.
 - Detailed routing peaks at about 47 GB on this die whatever the thread
   count or the allocator's page decay: the router keeps each batch of
   workers until the batch ends (`runs/route-memory.rst`). In release
@@ -170,6 +160,13 @@ Open:
   comparison at derate 1.0, `build/pmm/views-check/compare.txt` of the
   `--record` run), since that context's clock driver moves the top's clock
   but not the block's budgets.
+- The derates paragraph that `flow/views_sdc.tcl` writes into the views'
+  constraint files says that the models' clock-to-output arcs are written
+  without derates and take the derates below like any cell. The
+  integration notes (Using the timing models) give the rule to follow: the
+  models carry the block's own derates, so set 1.0 on the instance. The
+  paragraph was left as it is, since changing it changes the released
+  views.
 - The specification asks that `rst_n` rise at least 50 ns after
   `cfg_rst_n` has fallen when both resets are applied together
   (interface, section "Resets"). The rule is derived from the register
@@ -179,7 +176,6 @@ Open:
 - The page-ownership Murphi model has no carried pages: its op 3 fires
   only with no pop waiting, so the repair of commit 5769966 is shown by
   the testbench and the reference model, not by the Murphi model.
-- `make unit-size` was not run on release 1.1's RTL (Size by unit).
 - `make model` takes 130 s and about 255 s for its two models, close to the
   five-minute limit on a busy machine.
 
