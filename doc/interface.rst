@@ -474,14 +474,14 @@ The low-water mark is register ``LOW_WATER``. While the binning slot's free
 page count is at or below the mark, and no earlier partial render of the slot
 is still being dispatched, the block ranks the macrotiles that are fully
 binned, not yet dispatched and hold at least one live page. It takes the four
-with the most live pages, the lower number first among equal counts, or all
-of them if there are fewer. It sends a partial-render event with them in rank
+with the most live pages, the lower number first among equal counts, or all of
+them if there are fewer. It sends a partial-render event with them in rank
 order, marks them dispatched and dispatches their tiles in rank order with
-``partial`` set. When that dispatch has ended and the count is still at or
-below the mark, it ranks again. Up to six macrotiles of a rendering slot that
-the block has already taken (four queued, one being written and one waiting
-for the dispatcher) can begin to reach the cores after the event, ahead of
-the picks.
+``partial`` set. When the last tile of that partial render has been sent and
+the count is still at or below the mark, it ranks again. Up to six macrotiles
+of a rendering slot that the block has already taken (four queued, one being
+written and one waiting for the dispatcher) can begin to reach the cores after
+the event, ahead of the picks.
 
 A macrotile's counts are taken while links and retires go on, so a pick may
 differ from the counts that you compute at the same edge by the updates
@@ -554,11 +554,13 @@ no effect. A write to ``ERRORS_A`` or ``ERRORS_B`` is acknowledged without
 
 Bits that the table does not name read as zero. Error counters saturate at
 255. A write of any value to ``ERRORS_A`` or ``ERRORS_B`` clears the four
-counters of that register. Errors are counted when the update is applied, so
-a count can lag the accepting edge by a few cycles, or for a link by up to
-the time given in section "Order of updates to one page". Error ``full``
-counts a page freed into a slot whose free list already holds 4,096 pages,
-which only a duplicated page can cause. ``MACROTILE[m]`` exists for m below
+counters of that register. Errors are counted when the update is applied, so a
+count can lag the accepting edge by a few cycles, or for a link by up to the
+time given in section "Order of updates to one page". Error ``full`` counts a
+page freed into a slot whose free list already holds 4,096 pages, which only a
+duplicated page can cause. An engine returns only pages that it popped. A page
+freed while it is in its list is dropped and counted only when the list is
+full, and is otherwise handed out twice. ``MACROTILE[m]`` exists for m below
 ``MACROTILES``. While no slot is binning, and during a save, its values are
 undefined.
 

@@ -59,8 +59,6 @@ The model settles these points, which the interface leaves open:
 * "Updates from one channel are applied in the order in which they were
   accepted" holds per record. Links to different pages go to different banks
   and are applied in any order.
-* A partial render is dispatched when the tiles of its last pick have been
-  queued.
 * A carried page that is returned to a macrotile at or above ``MACROTILES``
   counts error ``owner`` and stays on the engine's list, as in the tiler
   port, so a later return can still free it.
