@@ -320,9 +320,6 @@ A few rules leave a window that the testbench has to choose. They are:
   acceptance), not when it is accepted. The testbench allows 256 edges for
   acceptance at the port, far above the few edges that an engine's own
   queue explains, and does not measure the 300-cycle bound.
-* A partial render is still being dispatched until its last tile has been
-  sent to its core, so a tile held in a queue for want of a credit
-  holds off the next ranking.
 * "The slot is then idle" is read as ``STATUS`` showing the slot idle
   within 200 edges of the last condition of its render being met, whatever
   the other slot's traffic. In the picks run the next scene opens 9 edges
